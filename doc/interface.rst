@@ -178,7 +178,9 @@ feeds its slot with zeros.
 Nothing ever stalls. A low ``chn_valid`` marks a cycle without symbols. The
 Stokes tracker makes no update in it, the phase estimator adds nothing from
 it to its sums, and the phase unwrap holds while the centre symbol of its
-window is not valid.
+window is not valid. The unwrap also holds while the window contains no
+inner-ring or outer-ring symbol, because its sum is then zero and has no
+angle.
 
 The block is cut into blocks of ``BLOCK_LEN`` (64) cycles. Let edge ``e0`` be
 the first rising edge of ``core_clk`` that samples ``core_rst_n`` high. The
@@ -231,8 +233,9 @@ Exactly one access is in progress at a time, and the block performs accesses
 in the order in which they are requested. An access is complete, with all its
 effects in place in the ``core_clk`` domain, when ``csr_ack`` rises. A read
 returns the value after every earlier access. A typical access takes about
-eight ``reg_clk`` cycles, and a write of ``COMMIT`` takes until the output
-crossbar has switched, up to about 70 ns.
+eight ``reg_clk`` cycles. A write of ``COMMIT`` takes until the output
+crossbar has switched: up to one block and ``TOTAL_LAT`` more ``core_clk``
+cycles, about 215 ns at 1.4 GHz, plus the handshake.
 
 Register map
 ------------
@@ -343,9 +346,8 @@ A register setting takes effect as follows.
 * ``TRK_STEP`` acts on the next symbol that enters the tracker.
 * ``MTX_SEL`` acts from the next block boundary of the delayed stream, so a
   whole block is always rotated by one matrix.
-* ``CPE_LANEn`` acts from the next cycle. The latency does not change, but the
-  sums of the window in flight mix the two settings for up to ``2N+1``
-  symbols.
+* ``CPE_LANEn`` acts from the next cycle, on whole windows: a window's sum is
+  formed with one setting. The latency does not change.
 * The shadow maps act only through ``COMMIT``.
 
 Crossbar commit

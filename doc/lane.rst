@@ -1,0 +1,402 @@
+Lane
+----
+
+A lane holds each symbol of its subcarrier until the matrix estimated from
+the symbol's block is known, rotates it by that matrix and removes the
+carrier phase. It is ``pdm_lane``, and the partition contains ``LANES`` of
+them. All arithmetic below is exact integer arithmetic, and the reference
+model ``model/pdm_lane.py`` follows it bit for bit. A right shift is
+arithmetic, so it rounds towards minus infinity.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - width
+     - direction
+     - function
+   * - ``clk``, ``rst``
+     - 1, 1
+     - in
+     - ``core_clk`` and the partition's synchronous reset, active high
+   * - ``test_enable``
+     - 1
+     - in
+     - ``scan_en``, not used (see below)
+   * - ``in_valid``, ``in_start``, ``in_sym``
+     - 1, 1, 32
+     - in
+     - symbol from the partition's west register, first cycle of a block
+   * - ``mtx``
+     - 96
+     - in
+     - selected matrix, Q1.10 components in the layout of the interface
+   * - ``cpe_half``, ``cpe_weight``
+     - 3, 5
+     - in
+     - window half-width ``N`` and coupling weight ``W`` from ``CPE_LANEn``
+   * - ``out_valid``, ``out_sym``
+     - 1, 32
+     - out
+     - derotated symbol from the lane's last register
+
+The lane has no clock gate of its own. Its enabled registers (the matrix and
+the unwrap state) use data enables, which synthesis may turn into clock
+gates, so ``test_enable`` is left unconnected inside.
+
+Timing
+~~~~~~
+
+Let the west register take a symbol at edge ``m``. The lane's registers
+then hold that symbol, or values computed from it, at the following edges.
+
+.. list-table::
+   :header-rows: 1
+
+   * - point
+     - edge
+   * - delay line output, matrix register for the first symbol of a block
+     - ``m + MTX_LATCH``
+   * - rotated symbol
+     - ``m + MTX_LATCH + 3``
+   * - fourth power
+     - ``m + MTX_LATCH + 8``
+   * - window sum of the symbol's own window
+     - ``m + MTX_LATCH + 17``
+   * - coupled sum, normalized sum
+     - ``m + MTX_LATCH + 19``, ``+ 20``
+   * - angle, unwrapped phase
+     - ``m + MTX_LATCH + 30``, ``+ 32``
+   * - ``out_valid``, ``out_sym``
+     - ``m + LANE_LAT``
+
+``LANE_LAT = MTX_LATCH + 44`` and ``PART_LAT = LANE_LAT + 1``. No setting
+changes them.
+
+Delay line
+~~~~~~~~~~
+
+The kit has no two-port 128x64 memory, so the delay line runs the
+single-port ``fakeram7_128x64`` behind ``pdm_sram_128x64`` on a fixed cycle
+phase. A phase bit alternates from reset. On a write edge the SRAM stores
+the last two symbols as one word, the older one in bits [31:0]. On a read
+edge it reads the word written ``G`` edges before, where ``G`` is odd. The
+register after the SRAM takes the older half on the edge after the read and
+the newer half one edge later, so every symbol is delayed by ``G + 4`` edges,
+whichever phase it arrived in. An even ``MTX_LATCH`` gets one more register
+after the read stage.
+
+.. math::
+
+   G = \mathrm{MTX\_LATCH} - 4 - (1 \text{ if MTX\_LATCH is even})
+
+The read address trails the write address by ``(G + 1) / 2`` words. A word is
+overwritten 256 edges after it was written, so ``G`` must stay below 256 and
+``MTX_LATCH`` at or below 259. The RTL stops at elaboration otherwise. For
+example, ``MTX_LATCH = 170`` gives ``G = 165``, a read address 83 words
+behind and ``LANE_LAT = 214``.
+
+The valid and start flags do not fit in the word. They travel in flip-flops
+beside it, valid for ``MTX_LATCH`` edges and start for ``MTX_LATCH - 1``. The
+delayed start enables the matrix register, which therefore takes ``mtx`` at
+edge ``m_b + MTX_LATCH`` of the interface, together with the first symbol of
+block ``b``, and holds it for the whole block. It resets to the identity.
+
+An invalid symbol leaves the delay line as zero. Unwritten SRAM words never
+reach the datapath after reset, and an invalid cycle adds nothing to the
+phase estimate.
+
+Rotator
+~~~~~~~
+
+Each rotated part is the exact sum of four products, for example
+``f11re*xi - f11im*xq + f12re*yi - f12im*yq`` for the X in-phase part, in 22
+bits. The part is ``(sum + 512) >> 10`` saturated to signed 8 bits, so the
+rotated symbol has the layout of the input. A unitary matrix keeps a 16QAM
+component within 120, and saturation acts only on noise peaks and on
+matrices that are not unitary.
+
+The first stage forms four radix-4 Booth rows of the coefficient for each
+product, 16 rows for each part, and compresses them to four rows in
+carry-save form. A negative row is taken as its ones' complement, and the
+missing ones are added in the second stage together with the rounding half.
+The third stage saturates.
+
+Phase estimator
+~~~~~~~~~~~~~~~
+
+The estimator follows the joint-polarization structure of Polarization
+coupled carrier phase estimation for coherent polarization multiplexed QPSK
+with OOK-neighbours, Section 2 and Fig. 1, which forms a Viterbi-Viterbi
+fourth-power estimate in each polarization and adds the other
+polarization's sum at a weight. Only the inner and outer rings of 16QAM are QPSK-like, so only they
+contribute. Each polarization is processed as follows, with ``re`` and
+``im`` the rotated parts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - rule
+     - width
+   * - ring selection
+     - With ``m = re^2 + im^2``, an inner symbol (``m < 2048``) gives
+       ``u = ((re^2 - im^2) >> 2, (2 re im) >> 2)`` and an outer symbol
+       (``5440 < m < 16384``) the same with ``>> 5``. Any other symbol and
+       an invalid cycle give ``u = 0``.
+     - 10 bits
+   * - fourth power
+     - ``p = ((ur^2 - ui^2) >> 7, (2 ur ui) >> 7)``
+     - 13 bits
+   * - window
+     - ``S(c)`` is the sum of ``p`` over the cycles ``c - N`` to ``c + N``,
+       with ``p = 0`` before the first and after the last cycle.
+     - 16 bits
+   * - coupling
+     - ``Sx' = Sx + ((W Sy) >> 4)`` and ``Sy' = Sy + ((W Sx) >> 4)``, where a
+       weight above 16 counts as 16
+     - 17 bits
+   * - normalization
+     - Both parts of ``S'`` are multiplied by ``2^9`` and shifted right by
+       ``L``, the position of the leading one of ``a | b``. Here ``a`` and
+       ``b`` are the parts with negative values complemented, and ``L`` is 0
+       when ``a | b`` is at most 1.
+     - 11 bits
+   * - vectoring
+     - ten CORDIC steps, below, giving ``t``
+     - 13 bits, ``t`` modulo ``2^14``
+   * - phase
+     - ``phi`` is ``t XOR 2^13`` read as a signed 14-bit number.
+     - 16 bits
+   * - unwrap
+     - If the centre symbol is valid and ``S'`` is not zero,
+       ``k = ((u - phi + 2^13) mod 2^16) >> 14`` and
+       ``u = (phi + k 2^14) mod 2^16``. Otherwise ``u`` holds.
+     - 16 bits
+   * - derotation
+     - ten CORDIC steps, below, turning ``(re, im)`` by ``-u``
+     - 13 bits
+   * - output
+     - ``(x 311 + 2^11) >> 12`` and the same for ``y``, saturated to signed
+       8 bits
+     - 8 bits
+
+The vectoring steps start from the normalized parts ``(x, y)``. Each step
+uses the values from before it.
+
+.. code-block:: text
+
+   if x < 0 then (x, y, t) = (~x, ~y, 2^13) else t = 0
+   for i = 0 to 9
+     if y >= 0 then (x, y, t) = (x + (y >> i), y - (x >> i), t + A14[i])
+     else           (x, y, t) = (x - (y >> i), y + (x >> i), t - A14[i])
+
+The derotation steps start from ``a = 8 re`` and ``b = 8 im``, turned back by
+``q`` quarter turns.
+
+.. code-block:: text
+
+   q = ((u >> 14) + u[13]) mod 4,  r = u[13:0] as a signed number
+   (x, y) = (a, b), (b, ~a), (~a, ~b) or (~b, a) for q = 0, 1, 2 or 3
+   for i = 0 to 9
+     if r >= 0 then (x, y, r) = (x + (y >> i), y - (x >> i), r - A16[i])
+     else           (x, y, r) = (x - (y >> i), y + (x >> i), r + A16[i])
+
+The arctangent tables are ``round(atan(2^-i) 2^b / (2 pi))``, with ``b = 14``
+for the estimate and ``b = 16`` for the derotation.
+
+.. list-table::
+   :header-rows: 1
+
+   * - table
+     - values for ``i = 0`` to 9
+   * - ``A14``
+     - 2048, 1209, 639, 324, 163, 81, 41, 20, 10, 5
+   * - ``A16``
+     - 8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20
+
+The rings of 16QAM lie at ``|z|^2`` of 800, 4000 and 7200, and the limits
+2048 and 5440 fall between them. Shifting the outer ring's ``z^2`` by three
+more bits makes an outer symbol weigh ``(900 / 800)^2``, about 1.27 times an
+inner one. A symbol beyond 16384 belongs to no ring, and that limit keeps
+``u`` within 10 bits.
+
+``t`` is ``arg(S')`` with a full turn of ``2^14``. Adding half a turn gives
+``arg(-S')``, which removes the pi/4 offset of 16QAM, and a quarter of that
+angle in units of ``2^-16`` turn is the same integer. A clean symbol with no
+phase error therefore gives ``phi = 0``. The estimate repeats every quarter
+turn, and the unwrap picks the multiple of a quarter turn that lies nearest
+the last unwrapped phase. ``S'`` is zero when no ring symbol fell into the
+window, for example after a gap longer than ``2N + 1`` cycles, and then there
+is no angle to follow. The factor 311 is ``2^9`` divided by the CORDIC gain
+of 1.6468.
+
+The ones' complements stand in for negations and keep adders out of the
+stages that fold or turn the vector. They cost at most one LSB of the
+11-bit estimate input and 1/8 LSB before the output rounding. Compared with
+floating point on 20,000 random inputs, the estimate is within 1.88 mrad of
+``arg(-S') / 4`` (0.41 mrad rms), and the derotated parts are within 1.10 LSB
+of an exact rotation (0.42 LSB rms), rounding included. ``model/study_phase.py``
+prints these figures.
+
+The window is a line of 16 running totals of ``p`` modulo ``2^16``, and
+``S(c)`` is the difference of the totals after cycles ``c + N`` and
+``c - N - 1``, which ``N`` selects. A window sum never exceeds
+``15 * 2048``, so the difference is exact whatever the totals held before.
+The latency does not depend on ``N``, and a change of ``N`` or an upset of a
+total affects only the windows that contain it.
+
+Settings and reset
+~~~~~~~~~~~~~~~~~~
+
+``cpe_half`` and ``cpe_weight`` are registered at the lane's input, where a
+weight above 16 becomes 16. A new ``N`` is used, whole, by every window sum
+formed from the second edge after the register changed, and a new ``W`` by
+every coupling from the same edge. The window needs no flush, since it
+selects running totals and holds no partial sums.
+
+``rst`` clears the flags, the SRAM phase and address, the running totals and
+the unwrap state (to 0), and sets the matrix to the identity. The other data
+registers are not reset. The delay line releases only zeros for
+``MTX_LATCH`` edges after a reset, which flushes them before the first valid
+symbol arrives. ``out_sym`` is zero for every invalid cycle from ``LANE_LAT``
+edges after the end of a reset. Before that its value is undefined.
+
+Verification
+~~~~~~~~~~~~
+
+``tests/unit/run_lane.sh`` generates the vectors in ``tests/cases/lane/``
+with the reference model, builds ``tests/unit/lane_tb.sv`` with ``pdm_lane``
+and the SRAM model ``rtl/macros/fakeram7_128x64.sv`` in Verilator, and runs
+every case. The bench checks ``out_valid`` in every cycle, ``out_sym`` of
+every valid output bit for bit at exactly ``LANE_LAT`` edges, and a zero
+``out_sym`` for invalid cycles once the pipeline has settled. It drives each
+block's matrix on ``mtx`` only in the cycle before its latch edge and random
+values in all others. Every case has a random Jones matrix per block, with
+any 12-bit coefficients in about one block in seven, the identity in block
+1 together with symbol pairs on and next to the ring limits, a random
+frequency offset and phase walk, 3% random words, single invalid cycles and
+bursts of 5 to 30.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - ``N``
+     - ``W``
+     - blocks
+     - valid outputs checked
+   * - ``reset_settings``
+     - 4
+     - 8
+     - 40
+     - 1962
+   * - ``wide_window``
+     - 7
+     - 31
+     - 40
+     - 1944
+   * - ``no_window``
+     - 0
+     - 0
+     - 24
+     - 1132
+   * - ``mid_reset``
+     - 3
+     - 12
+     - 14, reset 40 cycles before the end, then 10
+     - 981
+
+All 6019 checks pass. ``mid_reset`` asserts ``rst`` with outputs in flight.
+The outputs due at or after the first reset edge must not appear, and the
+lane must then process a new block 0 as after power-up.
+
+Phase tracking
+~~~~~~~~~~~~~~
+
+``model/study_phase.py`` runs the model on clean 16QAM with a frequency
+offset and Gaussian noise, at the reset settings ``N = 4`` and ``W = 8`` and
+the identity matrix. SNR is ``Es/N0`` per polarization. A slip is a change of
+the estimate's quarter-turn offset from the true phase, counted in both
+polarizations, and ``rms`` is the remaining phase error. You get the
+following with ``python3 model/study_phase.py``.
+
+.. code-block:: text
+
+   symbols per run 12800, N = 4, W = 8, offset in turns per symbol
+   symbol error rates of both polarizations without and with derotation
+   offset     SNR dB  turns   slips  rms rad  SER before SER after
+   0          18      0.0     0      0.0584   4.30e-04   3.59e-03
+   0          22      0.0     0      0.0318   0.00e+00   0.00e+00
+   0.0005     18      6.4     0      0.0586   8.58e-01   3.32e-03
+   0.0005     22      6.4     0      0.0325   8.57e-01   0.00e+00
+   0.001      18      12.8    0      0.0598   8.62e-01   3.98e-03
+   0.001      22      12.8    0      0.0328   8.61e-01   0.00e+00
+   0.002      18      25.6    0      0.0606   8.60e-01   3.67e-03
+   0.002      22      25.6    0      0.0344   8.60e-01   0.00e+00
+   0.005      18      64.0    0      0.0654   8.60e-01   4.73e-03
+   0.005      22      64.0    0      0.0411   8.58e-01   0.00e+00
+   0.01       18      128.0   1700   0.0905   8.58e-01   6.35e-01
+   0.01       22      128.0   0      0.0630   8.58e-01   3.52e-04
+   estimate against arg(-S)/4: worst 1.88 mrad, rms 0.41 mrad
+   derotation against exact rotation: worst 1.10 LSB, rms 0.42 LSB
+
+The estimator follows offsets up to 0.005 turn per symbol (7 MHz at
+1.4 GBd) through 64 turns without a slip. At 0.01 turn per symbol and 18 dB
+it slips. With no offset at 18 dB the symbol error rate rises from
+``4.3e-4`` to ``3.6e-3``, which is the cost of the estimate's phase noise with
+a window of nine symbols.
+
+Size
+~~~~
+
+A trial synthesis of ``pdm_lane`` alone at 714 ps with the slow RVT and LVT
+libraries, the SRAM as its macro, gave the following counts. They are
+estimates before layout, and the approved cell list was not applied.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - cells
+     - registers
+   * - delay line
+     - 946
+     - 475
+   * - rotator
+     - 4,324
+     - 412
+   * - fourth power, two
+     - 2,486
+     - 460
+   * - window, two
+     - 2,887
+     - 1,088
+   * - coupling
+     - 1,136
+     - 196
+   * - normalization and vectoring, two
+     - 2,708
+     - 696
+   * - unwrap, two
+     - 265
+     - 84
+   * - derotation, two
+     - 3,450
+     - 796
+   * - symbol and valid delay of the estimator
+     - 1,047
+     - 969
+   * - settings and matrix registers
+     - 246
+     - 104
+   * - total
+     - 19,497
+     - 5,280
+
+This is about 4,500 cells above the plan's 15,000 for a lane. The layout
+estimate of the synthesis met 714 ps, but a timing report of the same
+netlist without it shows the first stages of the rotator and of the coupling
+up to 112 ps short. Synthesized for 600 ps, the lane met 714 ps in that
+report at 22,158 cells, so the stages fit the period. Layout will show which
+of the two figures holds.
