@@ -1,0 +1,43 @@
+# Shakuhachi-PDM build
+
+SHELL := /bin/bash
+.DEFAULT_GOAL := ci
+
+PYTHON ?= python3
+SIGNOFF ?= signoff
+SIGNOFF_CORES ?= 8
+
+include tools/synth.mk
+include tools/pnr.mk
+
+# Unit tests and model checks
+.PHONY: unit model-test bench
+unit:
+	bash tests/unit/run_tracker.sh
+	bash tests/unit/run_lane.sh
+	bash tests/unit/run_smoke.sh
+
+model-test:
+	$(PYTHON) tests/test_model.py
+
+bench:
+	bash tests/run_bench.sh
+
+# Sign-off checks of the sources
+.PHONY: signoff-lock signoff-function
+signoff-lock:
+	$(SIGNOFF) lock
+
+signoff-function:
+	$(SIGNOFF) run signoff/pdm_partition.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out build/signoff/pdm_partition.function
+	$(SIGNOFF) run signoff/pdm_top.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out build/signoff/pdm_top.function
+
+# Constraints and taps on the placed layouts
+.PHONY: signoff-early
+signoff-early: early-partition early-top
+	$(SIGNOFF) run signoff/pdm_partition.toml --early $(PNR_PART)/place.def -j $(SIGNOFF_CORES) --out build/signoff/pdm_partition.early
+	$(SIGNOFF) run signoff/pdm_top.toml --early $(PNR_TOP)/place.def -j $(SIGNOFF_CORES) --out build/signoff/pdm_top.early
+
+# Everything that a landing must pass
+.PHONY: ci
+ci: signoff-lock unit model-test signoff-function cells synth-partition synth-top cellrpt-partition cellrpt-top pnr check-floorplan signoff-early eq-placed

@@ -1,0 +1,50 @@
+# Partition constraints, functional mode
+
+source /opt/signoff/sdc.tcl
+
+# core_clk
+create_clock -name core_clk -period 714 [get_ports core_clk]
+set_clock_uncertainty -setup 21 [get_clocks core_clk]
+set_clock_uncertainty -hold 8 [get_clocks core_clk]
+
+# on-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# The SRAM has a typical view only, so it takes twice the derate of the cells.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram7_128x64]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram7_128x64]
+
+# Functional mode holds the shift enable low.
+set_case_analysis 0 [get_ports scan_en]
+
+# Functional mode holds the test mode low.
+set_case_analysis 0 [get_ports scan_mode]
+
+# channel drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+set_load 4 [all_outputs]
+
+# The timing views are written with timing_view set, because write_timing_model would
+# count the clock pin's driver into every arc of the view.
+if {![info exists ::timing_view] || !$::timing_view} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports core_clk]
+}
+
+# through-bus, matrix, chains, reset and scan ports
+set data_inputs [get_ports {bus_west_in_* mtx_west_in* mtx_east_in* cfg_west_in_* rsp_east_in_* core_rst_n scan_in*}]
+set data_outputs [get_ports {bus_east_out_* mtx_west_out* mtx_east_out* cfg_east_out_* rsp_west_out_* scan_out*}]
+set core_reference [at_mean_arrival core_clk]
+set_input_delay {*}$core_reference -max 385 $data_inputs
+set_input_delay {*}$core_reference -min 0 $data_inputs
+set_output_delay {*}$core_reference -max 385 $data_outputs
+set_output_delay {*}$core_reference -min 0 $data_outputs
+
+# part_index is tied at the top and differs per copy, so it cannot take case analysis.
+# It is bounded as a static input to one core_clk period from the pin.
+set_max_delay -ignore_clock_latency 714 -from [get_ports part_index*]
+
+# A static input has no hold requirement.
+set_false_path -hold -from [get_ports part_index*]
