@@ -1,0 +1,129 @@
+# Layout stages
+
+FLOW_HOME ?= /opt/orfs/flow
+PNR_DIR ?= build/pnr
+PNR_THREADS ?= 8
+PNR_CELLS ?= build/cells
+PNR_ABSTRACT_STAGE ?= place
+PNR_CORNERS ?= ss ff tt
+
+PNR_NETLIST_pdm_partition ?= build/syn/pdm_partition/synth.v
+PNR_NETLIST_pdm_top ?= build/syn/pdm_top/synth.v
+PNR_SDC_pdm_partition ?= constraints/pdm_partition_func.sdc
+PNR_SDC_pdm_top ?= constraints/pdm_top_func.sdc
+
+# Goals that write the netlists and the cell lists; empty to take the files as they are
+PNR_SYNTH_GOAL_pdm_partition ?= synth-partition
+PNR_SYNTH_GOAL_pdm_top ?= synth-top
+PNR_CELLS_GOAL ?= cells
+
+PNR_PART := $(PNR_DIR)/pdm_partition
+PNR_TOP := $(PNR_DIR)/pdm_top
+PNR_LIBRARY := $(sort $(wildcard flow/lib/*.tcl)) rtl/pdm_pkg.sv
+
+# Inputs of each stage, by content. A stage's digest stands for all that
+# comes before it, so one edit redoes that stage and the ones after.
+PNR_IN_pdm_partition/floorplan = $(PNR_NETLIST_pdm_partition) $(PNR_SDC_pdm_partition) \
+  $(PNR_CELLS)/dont_use.txt $(PNR_LIBRARY) \
+  flow/pdm_partition/setup.tcl flow/pdm_partition/floorplan.tcl flow/pdm_partition/pdn.tcl
+PNR_IN_pdm_partition/place = $(PNR_PART)/floorplan.digest flow/pdm_partition/place.tcl
+PNR_IN_pdm_partition/abstract = $(PNR_PART)/$(PNR_ABSTRACT_STAGE).digest flow/pdm_partition/abstract.tcl
+PNR_IN_pdm_top/floorplan = $(PNR_NETLIST_pdm_top) $(PNR_SDC_pdm_top) \
+  $(PNR_CELLS)/dont_use.txt $(PNR_LIBRARY) $(PNR_PART)/abstract.digest \
+  flow/pdm_top/setup.tcl flow/pdm_top/floorplan.tcl flow/pdm_top/pdn.tcl
+PNR_IN_pdm_top/place = $(PNR_TOP)/floorplan.digest flow/pdm_top/place.tcl
+
+.PHONY: pnr-force
+pnr-force:
+
+# The digest file is rewritten only when the digest changes, so its time
+# tells make whether the stage is out of date.
+$(PNR_DIR)/%.digest: pnr-force
+	@mkdir -p $(@D)
+	@sha256sum $(PNR_IN_$*) > $@.files
+	@sha256sum < $@.files > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "layout: inputs of $* changed"; fi
+
+$(PNR_PART)/floorplan.digest: | $(PNR_SYNTH_GOAL_pdm_partition) $(PNR_CELLS_GOAL)
+$(PNR_TOP)/floorplan.digest: | $(PNR_SYNTH_GOAL_pdm_top) $(PNR_CELLS_GOAL)
+$(PNR_PART)/place.digest: | $(PNR_PART)/floorplan.odb
+$(PNR_PART)/abstract.digest: | $(PNR_PART)/$(PNR_ABSTRACT_STAGE).odb
+$(PNR_TOP)/floorplan.digest: | $(PNR_PART)/pdm_partition.lef
+$(PNR_TOP)/place.digest: | $(PNR_TOP)/floorplan.odb
+
+pnr_env_pdm_partition = FLOW_HOME=$(FLOW_HOME) PNR_BLOCK=pdm_partition PNR_OUT=$(PNR_PART) \
+  PNR_NETLIST=$(PNR_NETLIST_pdm_partition) PNR_SDC=$(PNR_SDC_pdm_partition) PNR_CELLS=$(PNR_CELLS)
+pnr_env_pdm_top = FLOW_HOME=$(FLOW_HOME) PNR_BLOCK=pdm_top PNR_OUT=$(PNR_TOP) \
+  PNR_NETLIST=$(PNR_NETLIST_pdm_top) PNR_SDC=$(PNR_SDC_pdm_top) PNR_CELLS=$(PNR_CELLS) \
+  PNR_PARTITION_LEF=$(PNR_PART)/pdm_partition.lef PNR_PARTITION_LIB=$(PNR_PART)/pdm_partition_CORNER.lib
+
+# Run one stage script of one level: $(call pnr_stage,LEVEL,STAGE)
+define pnr_stage
+	@echo "layout: $(1) $(2)"
+	@rm -f $(PNR_DIR)/$(1)/$(2).odb
+	$(pnr_env_$(1)) laypnr -exit -no_splash -threads $(PNR_THREADS) \
+	  -log $(PNR_DIR)/$(1)/$(2).log flow/$(1)/$(2).tcl
+endef
+
+$(PNR_PART)/floorplan.odb: $(PNR_PART)/floorplan.digest
+	$(call pnr_stage,pdm_partition,floorplan)
+
+$(PNR_PART)/place.odb: $(PNR_PART)/place.digest
+	$(call pnr_stage,pdm_partition,place)
+
+# One session for each corner, since a model written with several corners
+# loaded takes the slow corner's clock-to-output for all of them
+$(PNR_PART)/pdm_partition.lef: $(PNR_PART)/abstract.digest
+	@echo "layout: pdm_partition abstract from $(PNR_ABSTRACT_STAGE)"
+	@rm -f $@
+	@set -e; for corner in $(PNR_CORNERS); do \
+	  $(pnr_env_pdm_partition) PNR_ABSTRACT_STAGE=$(PNR_ABSTRACT_STAGE) PNR_CORNER=$$corner \
+	    laypnr -exit -no_splash -threads $(PNR_THREADS) -log $(PNR_PART)/abstract_$$corner.log \
+	    flow/pdm_partition/abstract.tcl; \
+	done
+
+$(PNR_TOP)/floorplan.odb: $(PNR_TOP)/floorplan.digest
+	$(call pnr_stage,pdm_top,floorplan)
+
+$(PNR_TOP)/place.odb: $(PNR_TOP)/place.digest
+	$(call pnr_stage,pdm_top,place)
+
+.PHONY: floorplan-partition place-partition abstract-partition floorplan-top place-top
+floorplan-partition: $(PNR_PART)/floorplan.odb
+place-partition: $(PNR_PART)/place.odb
+abstract-partition: $(PNR_PART)/pdm_partition.lef
+floorplan-top: $(PNR_TOP)/floorplan.odb
+place-top: $(PNR_TOP)/place.odb
+
+# Floorplan and scan targets of both placed levels
+.PHONY: check-floorplan
+check-floorplan: place-partition place-top
+	python3 scripts/check_floorplan.py --level pdm_partition --def $(PNR_PART)/place.def \
+	  --settings flow/pdm_partition/setup.tcl
+	python3 scripts/check_floorplan.py --level pdm_top --def $(PNR_TOP)/place.def \
+	  --settings flow/pdm_top/setup.tcl --lef $(PNR_PART)/pdm_partition.lef
+
+# Early sign-off on the placed DEF of each level
+.PHONY: early-partition early-top
+early-partition: place-partition
+	signoff run signoff/pdm_partition.toml --early $(PNR_PART)/place.def
+early-top: place-top
+	signoff run signoff/pdm_top.toml --early $(PNR_TOP)/place.def
+
+# Pictures of the placed levels
+PNR_PICTURE = QT_QPA_PLATFORM=offscreen FLOW_HOME=$(FLOW_HOME) openroad -exit -no_splash
+
+$(PNR_PART)/place.png: $(PNR_PART)/place.odb
+	PNR_DEF=$(PNR_PART)/place.def PNR_PICTURE=$@ PNR_PICTURE_RESOLUTION=0.1 \
+	  $(PNR_PICTURE) -log $(PNR_PART)/picture.log flow/lib/picture.tcl
+
+$(PNR_TOP)/place.png: $(PNR_TOP)/place.odb
+	PNR_DEF=$(PNR_TOP)/place.def PNR_PICTURE=$@ PNR_PICTURE_RESOLUTION=0.25 \
+	  PNR_PARTITION_LEF=$(PNR_PART)/pdm_partition.lef \
+	  $(PNR_PICTURE) -log $(PNR_TOP)/picture.log flow/lib/picture.tcl
+
+.PHONY: picture-partition picture-top pictures pnr
+picture-partition: $(PNR_PART)/place.png
+picture-top: $(PNR_TOP)/place.png
+pictures: picture-partition picture-top
+pnr: place-partition abstract-partition place-top pictures
