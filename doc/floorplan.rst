@@ -1,0 +1,333 @@
+Floorplan and power grid
+========================
+
+The block is one row of six identical partitions between the channelizer to
+the south and the demapper to the north. The through-bus enters the row at
+the west end region, crosses every partition and every channel on straight
+wires, and leaves at the east end region. The floorplan follows that data
+flow: every partition port sits on the edge that faces its neighbour, west and
+east pins of one signal stand at one height, and the top keeps its own logic
+in the two end regions and the north margin.
+
+The figures below come from the flow on the synthesized netlists of 63,711
+partition cells (14,175 flip-flops, two SRAMs) and 9,937 top cells. They are
+redone by the flow whenever the netlist changes, and the partition outline is
+pinned when the RTL is frozen. Timing that involves the SRAM rests on its
+typical-only model and is an estimate.
+
+Partition outline
+-----------------
+
+The outline holds the synthesized cell area, counted with every flip-flop
+already swapped for its scan twin, plus both SRAMs, at 62% utilization. The
+height is then the least whole number of rows for which the top, at exactly
+4:1, still leaves both end regions at least 25 um wide. The width follows from
+the area and is rounded up to whole sites. One row height stays free at the
+south and north edges, so that the outer supply rails lie inside the outline.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - first figure
+     - now
+   * - cell area with scan flops
+     - 52,000 cells at about 0.15 um2
+     - 9,762 um2
+   * - SRAMs
+     - 2 x 16.72 x 21.6 um
+     - 722 um2
+   * - outline
+     - 91.8 x 150.12 um
+     - 102.546 x 165.510 um
+   * - sites and rows
+     - 1,700 by 556
+     - 1,899 by 611, plus one free row height at each of the south and north edges
+   * - aspect
+     - about 1:1.6
+     - 1:1.61
+   * - utilization after placement
+     -
+     - 64.2%
+
+Memories
+~~~~~~~~
+
+Both SRAMs sit on the south edge at the middle of the partition, back to
+back. The lane 0 memory is the western one, unmirrored, with its pin edge
+facing west. The lane 1 memory is mirrored about its vertical axis and faces
+east. Each pin edge therefore looks at the logic of its own lane, and the
+west and east edges stay free for the bus registers. The flow finds them by
+their cell (``fakeram7_128x64``) and orders them by instance name.
+
+Rows end 2.16 um from each pin edge, which leaves room for the pin access and
+the hold buffers that the SRAM inputs need, and 1.08 um north of the SRAMs.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - layers
+   * - west
+     - ``bus_west_in*``, ``mtx_west_in``, ``mtx_west_out``, ``cfg_west_in*``, ``rsp_west_out*``, ``scan_in``
+     - M4 and M6
+   * - east
+     - ``bus_east_out*``, ``mtx_east_in``, ``mtx_east_out``, ``cfg_east_out*``, ``rsp_east_in*``, ``scan_out``
+     - M4 and M6
+   * - north
+     - ``core_clk`` at the middle, ``core_rst_n``, ``scan_en``, ``scan_mode``, ``part_index`` beside it
+     - M5
+
+Each west port and the east port that it meets in the next partition are one
+pair, placed at the same height on the same layer (``bus_west_in_data[i]``
+with ``bus_east_out_data[i]``, ``mtx_west_in`` with ``mtx_east_out``,
+``mtx_west_out`` with ``mtx_east_in``, ``scan_in[i]`` with ``scan_out[i]``,
+and so on). The 676 pairs, two of them east pins alone
+(``bus_east_out_ovalid`` and ``bus_east_out_ocommit``), are spread from north
+to south over the edge. Every pin is at least two tracks from the next one on
+its layer, and no pin shares a height with an M6 supply strap.
+
+The order from north to south is: the bus flags, the configuration and
+response chains, both matrices, then the bus data. The bus data go bit by bit,
+with the twelve slots of one symbol bit side by side, because each lane takes
+its symbol from one of six slots that ``part_index`` selects. Ordered slot by
+slot, the six candidates of one bit lay up to 150 um apart. The sixteen scan
+pairs are spread evenly over the edge, one to each chain's band of flops, so
+that each chain starts and ends beside its own flops. ``runs/004-bus-pin-order.rst``
+and ``runs/005-scan-pin-spread.rst`` give the effect of both.
+
+Partition power grid
+~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - shape
+     - use
+   * - M1, M2
+     - 0.018 um rails along the rows
+     - cell supply
+   * - M5
+     - 0.12 um VDD and VSS straps, 5.4 um pitch, first pair 1.2 um from the west edge
+     - joins the rails to M6
+   * - M5 over the SRAMs
+     - 0.12 um straps at 2.16 um pitch
+     - crosses the SRAMs' M4 supply bars
+   * - M6
+     - 0.288 um VDD and VSS straps, 5.4 um pitch
+     - supply pins of the partition
+
+The M6 straps are the only supply pins. The grid builder also pins every rail
+and strap that touches the outline, and the flow removes those pins, so that
+the top feeds the partition on M6 alone. The west M5 straps start 1.2 um in
+from the edge to keep their vias clear of the M4 pins. Taps stand every 25 um
+in each row and at every row end, which keeps every cell within 24.9 um of a
+tap, the rows beside the SRAMs included.
+
+The partition's share of the IR drop is 0.8%. It is fed at all its M6 pins,
+so its drop is that of the M1 and M2 rails between M5 straps (about 0.4 mV)
+and of the M5 straps between M6 straps (about 1.2 mV), at the placed power
+estimate below. The total of 0.2% is a quarter of the share.
+
+Top outline
+-----------
+
+The die height is the partition height plus the south strip and the north
+margin. The width is four times the height, and the two end regions take what
+is left after six partitions and five channels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - first figure
+     - now
+   * - partition height
+     - 150.12 um
+     - 165.51 um
+   * - south strip
+     - 1.08 um
+     - 1.08 um
+   * - north margin
+     - 6.48 um
+     - 6.48 um
+   * - die
+     - 630.72 x 157.68 um
+     - 692.28 x 173.07 um, exactly 4:1
+   * - channels
+     - five of 5.4 um
+     - five of 5.4 um
+   * - end regions
+     - 26.46 um each
+     - 25.002 um each
+
+The partitions are found by their cell and placed in the order of the index
+in their instance names, ``u_part_0`` at the west end, at x = 25.002 +
+107.946 k um and y = 1.08 um, unmirrored and fixed.
+
+The top's rows cover the two end regions to their full height and the north
+margin across the whole die. The channels and the south strip have no rows,
+so no cell and no rail stands in them, and a placement blockage lies over the
+partitions and channels. A channel carries only the straight wires between
+facing partition pins, and the flow keeps those nets as they are, because a
+repeater on one of them would have to stand outside the channel. The M4 and M6
+tracks of the top are shifted to run on the partitions' own, so that these
+wires meet the pins on track.
+
+Top pins
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - layers
+   * - west, within the north margin
+     - ``core_clk``, ``core_rst_n``, ``scan_en``, ``scan_mode``
+     - M4 and M6
+   * - west, below
+     - ``reg_clk``, ``reg_rst_n``, ``csr_*``, ``scan_in``
+     - M4 and M6
+   * - east
+     - ``scan_out``
+     - M4 and M6
+   * - south, west end region
+     - ``chn_valid``, ``chn_data``
+     - M3, M5 and M7
+   * - north, east end region
+     - ``dmp_valid``, ``dmp_data``
+     - M3, M5 and M7
+
+The ``core_clk`` trunk, the reset and the scan enable enter where the north
+margin starts, so they run east along the margin to each partition's north
+pins. ``dmp_`` has 396 pins, 384 data and 12 valids. At two-track spacing on
+M5 and M7 alone they need 25.3 um before corner keep-outs and the M7 straps,
+more than the end region holds, so M3 takes a third of them. ``chn_data`` and
+``dmp_data`` go bit by bit, like the partition's bus pins.
+
+Top power grid and bumps
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - shape
+     - use
+   * - M1, M2
+     - 0.018 um rails along the rows
+     - cell supply in the end regions and north margin
+   * - M7
+     - 0.544 um VDD and VSS straps, 10.8 um pitch, over the whole die
+     - joins the rails and the partitions' M6 pins to M8
+   * - M8
+     - 1.6 um VDD and VSS straps, 1.0 um apart, 5.4 um pitch
+     - power only
+   * - M9
+     - 1.6 um VDD and VSS straps, 1.0 um apart, 5.4 um pitch
+     - power only, supply pins, bumps
+
+The M6 to M7 vias over the partitions and in the rail stacks use a cut pitch
+of 0.078 um, and the M8 to M9 vias one of 0.114 um, because the grid builder's
+default cut spacing breaks the kit's via rules there. M7 is the only layer on
+which top signals cross a partition, north to south, and the straps take a
+sixth of its tracks. The platform gives M8 and M9 no resistance, so the flow
+sets 8.4e-3 and 8.9e-3 on them for its own analysis.
+
+The top's share of the IR drop is 2.2%, from the bumps to the partition pins.
+A placed partition draws about 0.18 W at the typical corner with the default
+switching activity, before its clock tree, and the top's own cells 0.01 W.
+Counting 0.2 W a partition, the block draws 1.2 W over 0.12 mm2, or 14 A/mm2
+at 0.7 V. The bumps are 10.8 um square pads on a 21.6 um grid, VDD and VSS on
+a checkerboard, so that each rail's bumps stand 30.5 um apart on the diagonal
+and each feeds 933 um2 (about 13 mA). Each rail has 30% of M8 and of M9, which at
+0.4 ohm a square gives 1.35 ohm a square per rail. Spreading from a pad of
+5.4 um radius over the 17.2 um radius that it feeds costs
+I R / 2 pi (ln(17.2 / 5.4) - 0.45), about 2.1 mV, and the M7 straps and
+their vias add about 0.5 mV. The total of 0.4% leaves room for the sign-off
+analysis to read several times the estimate and stay within 2.2%.
+
+The floorplan writes the bumps to ``build/pnr/pdm_top/bumps.toml`` as source
+points on the M9 straps under each pad (256 pads, three points along each
+strap of the pad's net), under ``[power.sources]``, where the sign-off
+configuration can include them.
+
+Scan chains
+-----------
+
+Synthesis maps every flip-flop to ``DFFHQNx*``. After the floorplan each one
+becomes the ``SDFHx*`` of the same drive and Vt. After the first, timed global
+placement every SE pin, those of the clock gates included, joins
+``scan_en``, and the chains are stitched by location. Repair then builds a
+tree of buffers for ``scan_en``. The enable joins only after that first
+placement, because timing repair during placement buffered it with inverters
+(``runs/002-scan-enable-tree.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - chains
+     - order
+   * - partition
+     - 16 of 885 or 886 flops
+     - ``scan_in[i]`` to ``scan_out[i]``, one horizontal band of flops each, west to east in columns
+   * - top
+     - 16, each through all partitions
+     - ``scan_in[i]``, the west end's flops, ``u_part_0`` to ``u_part_5`` in index order, the east end's flops, ``scan_out[i]``
+
+At the top each flop goes to the end region nearer to it. Where a chain
+changes clock domain, a ``DLLx1`` lockup latch, open while the source clock is
+low, stands between the domains, and ``core_clk`` flops come next to the
+partitions. The flops of each synchronizer (names that match ``*sync*``) stay
+together in stage order, so that no chain ends on a first stage.
+
+Checks
+------
+
+``make check-floorplan`` runs ``scripts/check_floorplan.py`` on the placed DEF
+of each level and the flow's settings, and fails on any miss. It holds each
+level to the outline, the end regions, utilization, keep-outs, pin edges and
+pairs, SRAM placement and orientation, routing layers (partition M1 to M6, top
+M1 to M7 with M8 and M9 for supply only), complete and balanced scan chains
+and a ``scan_en`` that reaches every SE pin through buffers alone.
+
+Placed results
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - instances
+     - utilization
+     - WNS at SS
+     - TNS at SS
+     - global route overflow
+   * - partition
+     - 69,854
+     - 64.2%
+     - -25.1 ps
+     - -242.8 ps
+     - 2 gcell edges, all with free tracks
+   * - top
+     - 14,928
+     - 14.8% of its own rows
+     - -108.5 ps
+     - -4,245 ps
+     - 20 gcell edges, all with free tracks
+
+Timing is read after placement with ideal clocks, the 5% derates and the
+setup uncertainty, before the clock tree and before timing repair. The 13
+failing partition registers are in the Stokes tracker, the rotators' sums and
+one estimator stage, with 450 to 540 ps of logic and 65 to 127 ps of wire in
+one cycle. All 14 failing top registers are reached from ``core_rst_n``,
+whose scan-mode bypass of the reset synchronizer is a path from the west pin
+to registers up to 680 um away under a bound of one cycle. Both are recorded
+in ``runs/``.

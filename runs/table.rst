@@ -1,0 +1,143 @@
+Runs
+====
+
+Every run below was made with the layout flow at 8 threads, read at SS with
+ideal clocks, the 5% derates and the setup uncertainty. None is routed yet,
+so no run has a DRC count. Overflow is that of a global route made after
+placement as a probe. Area is the standard-cell area after placement, with
+the utilization of the partition core or of the top's own rows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level and netlist
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - area
+   * - 001, rows to the edges
+     - partition, 63,711 cells
+     - floorplan
+     -
+     -
+     -
+     -
+     - not routed
+     - 62.4% at the floorplan
+   * - 002, enable joined before placement
+     - partition, 63,711 cells
+     - placement
+     - -63.4 ps
+     - -3,555 ps
+     - 26.6 ps
+     - 2 edges, 2 tracks
+     - not routed
+     - 64.3%
+   * - 003, outputs from flops
+     - partition, 32,206 cells
+     - placement
+     - 42.4 ps
+     - 0
+     - -6.9 ps
+     - none over 100%
+     - not routed
+     - 63.1%
+   * - 003, outputs from flops
+     - top, 9,963 cells
+     - placement
+     - -140.0 ps
+     - -8,383 ps
+     - -7.6 ps
+     - 18 tracks over 115%
+     - not routed
+     - 83.7% with partitions
+   * - 003, port buffers
+     - partition, 32,206 cells
+     - placement
+     - 15.5 ps
+     - 0
+     - 29.3 ps
+     - none over 100%
+     - not routed
+     - 64.2%
+   * - 003, port buffers
+     - top, 9,963 cells
+     - placement
+     - -65.3 ps
+     - -4,943 ps
+     - 28.7 ps
+     - 12 tracks over 115%
+     - not routed
+     - 83.8% with partitions
+   * - 004, bus pins slot by slot
+     - partition, 71,427 cells
+     - placement
+     - -87.9 ps
+     - -11,576 ps
+     - 29.7 ps
+     - none over 115%
+     - not routed
+     - 64.3%
+   * - 004, bus pins bit by bit
+     - partition, 71,427 cells
+     - placement
+     - -77.0 ps
+     - -7,222 ps
+     - 29.6 ps
+     - 1 track over 115%
+     - not routed
+     - 64.3%
+   * - 005, scan pins together, seeds 1 to 3
+     - partition, 63,347 cells
+     - placement
+     - -63.4 to -91.9 ps
+     - -1,852 to -9,379 ps
+     - 28.4 ps
+     - up to 1 edge
+     - not routed
+     - 64.3 to 64.5%
+   * - 005, scan pins spread, seeds 1 to 3
+     - partition, 63,347 cells
+     - placement
+     - -80.7 to -114.3 ps
+     - -8,834 to -9,519 ps
+     - 26.3 ps
+     - up to 1 edge
+     - not routed
+     - 64.4 to 64.5%
+   * - present flow
+     - partition, 63,711 cells
+     - placement
+     - -25.1 ps
+     - -243 ps
+     - 26.3 ps
+     - 2 edges, 2 tracks
+     - not routed
+     - 10,137 um2, 64.2%
+   * - present flow
+     - top, 9,937 cells
+     - placement
+     - -108.5 ps
+     - -4,245 ps
+     - 29.0 ps
+     - 20 edges, 20 tracks
+     - not routed
+     - 1,565 um2, 14.8% of own rows
+
+The present top misses only on paths from ``core_rst_n``. Its scan-mode
+bypass of the reset synchronizer makes a path from the west pin to registers
+up to 680 um away, which the constraints bound to one cycle:
+
+.. code-block:: text
+
+   register               start_register  slack   logic  buffer  wire   distance  length
+   u_reg_block.state      core_rst_n      -108.5  212.4  398.2   168.5  104.05    591.75
+   u_out_xbar.map_lo      core_rst_n      -29.3   111.3  410.5   183.4  674.75    682.64
+
+The present partition misses on 13 registers in the Stokes tracker, the
+rotators' sums and one estimator stage, with 450 to 540 ps of logic and 65 to
+127 ps of wire in one cycle, before any timing repair.
