@@ -403,7 +403,7 @@ cycles of its clock.
 A reset of ``core_clk`` alone clears every register of the data path and of
 the register map to its reset value, empties the pipelines and the
 configuration chain, and restarts the block count. ``dmp_valid`` is low and
-``dmp_data`` is zero from the fourth edge after ``core_rst_n`` falls until the
+``dmp_data`` is zero from the eleventh edge after ``core_rst_n`` falls until the
 first output of the new block 0. While the ``core_clk`` domain is in reset,
 ``csr_ack`` stays low and a request waits. A request that is held across the
 reset is performed once, after it.

@@ -136,17 +136,17 @@ module smoke_tb;
     // check what the last edge put out
     sample = edge_count - TOTAL_LAT;
     any_valid = sample > 0 && sample_ok[sample % HISTORY];
-    if (edge_count >= last_fall + 3 && sample < last_fall) begin
+    if (edge_count >= last_fall + 10 && sample < last_fall) begin
       any_valid = 1'b0;
     end
     // restore the reset maps once the reset reaches the outputs
-    if (maps_reset_pending && edge_count >= last_fall + 3) begin
+    if (maps_reset_pending && edge_count >= last_fall + 10) begin
       reset_maps();
       maps_reset_pending = 1'b0;
     end
     if (edge_count > 4) begin
       output_checks++;
-      if (|dmp_valid && first_valid_edge < 0) begin
+      if (|dmp_valid && first_valid_edge < 0 && edge_count >= last_fall + 10) begin
         first_valid_edge = edge_count;
       end
       if (switch_pending && block_start(sample) && sample > switch_edge
