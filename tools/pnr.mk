@@ -103,13 +103,6 @@ check-floorplan: place-partition place-top
 	python3 scripts/check_floorplan.py --level pdm_top --def $(PNR_TOP)/place.def \
 	  --settings flow/pdm_top/setup.tcl --lef $(PNR_PART)/pdm_partition.lef
 
-# Early sign-off on the placed DEF of each level
-.PHONY: early-partition early-top
-early-partition: place-partition
-	signoff run signoff/pdm_partition.toml --early $(PNR_PART)/place.def
-early-top: place-top
-	signoff run signoff/pdm_top.toml --early $(PNR_TOP)/place.def
-
 # Pictures of the placed levels
 PNR_PICTURE = QT_QPA_PLATFORM=offscreen FLOW_HOME=$(FLOW_HOME) openroad -exit -no_splash
 
