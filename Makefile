@@ -34,7 +34,7 @@ signoff-function:
 
 # Constraints and taps on the placed layouts
 .PHONY: signoff-early
-signoff-early: early-partition early-top
+signoff-early: place-partition place-top
 	$(SIGNOFF) run signoff/pdm_partition.toml --early $(PNR_PART)/place.def -j $(SIGNOFF_CORES) --out build/signoff/pdm_partition.early
 	$(SIGNOFF) run signoff/pdm_top.toml --early $(PNR_TOP)/place.def -j $(SIGNOFF_CORES) --out build/signoff/pdm_top.early
 

@@ -25,7 +25,7 @@ model = ["rtl/macros/fakeram7_128x64.sv"]
 name = "pdm_partition"
 lef = "build/pnr/pdm_partition/pdm_partition.lef"
 gds = "build/pnr/pdm_partition/final.gds"
-lib = { slow = "build/pnr/pdm_partition/pdm_partition_slow.lib", typical = "build/pnr/pdm_partition/pdm_partition_typical.lib", fast = "build/pnr/pdm_partition/pdm_partition_fast.lib" }
+lib = { slow = "build/pnr/pdm_partition/pdm_partition_ss.lib", typical = "build/pnr/pdm_partition/pdm_partition_tt.lib", fast = "build/pnr/pdm_partition/pdm_partition_ff.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }
