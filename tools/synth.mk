@@ -25,7 +25,7 @@ SYNTH_LEVEL_top := pdm_top
 SYNTH_ARGS_pdm_partition :=
 SYNTH_ARGS_pdm_top := blackbox=pdm_partition
 EQ_ARGS_pdm_partition := --clock core_clk --macro fakeram7_128x64
-EQ_ARGS_pdm_top := --clock core_clk --clock reg_clk --blackbox pdm_partition
+EQ_ARGS_pdm_top := --clock core_clk --clock reg_clk --blackbox pdm_partition --tie-box-input scan_in
 CELLRPT_ARGS_pdm_partition :=
 CELLRPT_ARGS_pdm_top := --block pdm_partition
 

@@ -48,6 +48,36 @@ def strip_outputs(text, top, ports):
     return text
 
 
+def tie_box_inputs(text, pins, boxes):
+    """Tie the named inputs of every black box instance to 0, so that scan wiring between boxes is not compared."""
+    for pin in pins:
+        declared = re.search(r"^\s*input\s+\[(\d+):(\d+)\]\s+" + re.escape(pin) + r"\s*;", boxes, flags=re.M)
+        width = abs(int(declared.group(1)) - int(declared.group(2))) + 1 if declared else 1
+        pattern = re.compile(r"\.\s*" + re.escape(pin) + r"\s*\(")
+        pieces = []
+        position = 0
+        count = 0
+        for match in pattern.finditer(text):
+            if match.start() < position:
+                continue
+            depth = 1
+            index = match.end()
+            while depth:
+                if index >= len(text):
+                    sys.exit(f"error: unbalanced connection of pin {pin}")
+                depth += {"(": 1, ")": -1}.get(text[index], 0)
+                index += 1
+            pieces.append(text[position:match.start()])
+            pieces.append(f".{pin}({{{width}{{1'b0}}}})")
+            position = index
+            count += 1
+        text = "".join(pieces) + text[position:]
+        if count == 0:
+            sys.exit(f"error: no box input {pin} to tie")
+        print(f"eq: tied {pin} of {count} box instances to 0")
+    return text
+
+
 def main():
     parser = argparse.ArgumentParser(description="Prove a netlist of one level against its RTL.")
     parser.add_argument("--level", required=True)
@@ -60,6 +90,7 @@ def main():
     parser.add_argument("--macro", action="append", default=[])
     parser.add_argument("--remove-port", action="append", default=["scan_out"])
     parser.add_argument("--constant", action="append", default=["scan_en=0"])
+    parser.add_argument("--tie-box-input", action="append", default=[])
     parser.add_argument("--vt", default="LVT RVT SLVT")
     parser.add_argument("--cells", type=Path, default=Path("build/cells"))
     parser.add_argument("--threads", type=int, default=8)
@@ -99,6 +130,9 @@ def main():
     if result.returncode != 0 or not (inputs / "ref.v").is_file():
         print(result.stdout[-3000:])
         sys.exit(f"error: gatesyn ref ended with {result.returncode}")
+    if options.tie_box_input:
+        reference = inputs / "ref.v"
+        reference.write_text(tie_box_inputs(reference.read_text(), options.tie_box_input, (inputs / "ref.v.boxes").read_text()))
     kinds = {line.split()[0] for line in (inputs / "ref.findings").read_text().splitlines() if line.strip()}
     golden_x = "dont_care" if kinds & X_FINDINGS else "free"
     if "stop" in kinds:
@@ -107,6 +141,8 @@ def main():
 
     # copy the netlist without the scan outputs, and the stages
     netlist = strip_outputs(options.netlist.read_text(), options.level, options.remove_port)
+    if options.tie_box_input:
+        netlist = tie_box_inputs(netlist, options.tie_box_input, (inputs / "ref.v.boxes").read_text())
     (inputs / "net.v").write_text(netlist)
     shutil.copytree(options.stages, inputs / "stages")
     physical = set((options.cells / "physical.txt").read_text().split())
