@@ -38,6 +38,12 @@ signoff-early: place-partition place-top
 	$(SIGNOFF) run signoff/pdm_partition.toml --early $(PNR_PART)/place.def -j $(SIGNOFF_CORES) --out build/signoff/pdm_partition.early
 	$(SIGNOFF) run signoff/pdm_top.toml --early $(PNR_TOP)/place.def -j $(SIGNOFF_CORES) --out build/signoff/pdm_top.early
 
+# Equivalence of the placed netlists, scan flops in, against the RTL
+.PHONY: eq-placed
+eq-placed: place-partition place-top
+	$(MAKE) eq-partition NETLIST=$(PNR_PART)/place.v
+	$(MAKE) eq-top NETLIST=$(PNR_TOP)/place.v
+
 # Everything that a landing must pass
 .PHONY: ci
 ci: signoff-lock unit model-test signoff-function cells synth-partition synth-top cellrpt-partition cellrpt-top pnr check-floorplan signoff-early eq-placed

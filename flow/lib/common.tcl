@@ -125,6 +125,7 @@ proc save_stage {stage} {
   set start [clock milliseconds]
   write_db [file join $::out_dir $stage.odb]
   write_def [file join $::out_dir $stage.def]
+  write_verilog [file join $::out_dir $stage.v]
   puts [format "flow: saved %s in %.1f s" $stage [expr {([clock milliseconds] - $start) / 1000.0}]]
 }
 
