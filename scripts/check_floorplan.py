@@ -467,7 +467,7 @@ def check_partition(report, design, macros, settings, row):
     margin = row["partition_margin"]
     core = (0.0, margin, width, height - margin)
     target = settings["target_utilization"]
-    check_utilization(report, design, macros, target - 0.04, target + 0.08, core)
+    check_utilization(report, design, macros, target - 0.015, target + 0.015, core)
 
     memories = sorted(name for name, c in design.components.items() if c["master"] == settings["memory_master"])
     lanes = package_constant("LANES")

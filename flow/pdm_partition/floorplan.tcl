@@ -30,7 +30,7 @@ foreach inst $memories {
   set master [$inst getMaster]
   set memory_area [expr {$memory_area + [$master getWidth] * [$master getHeight] / 1e6}]
 }
-set area [expr {($standard + $memory_area) / $target_utilization}]
+set area [expr {($standard * $placement_growth + $memory_area) / $target_utilization}]
 lassign [partition_outline $area] sites rows
 set width [expr {$sites * $site_width}]
 set height [expr {$rows * $row_height + 2 * $partition_margin}]

@@ -4,6 +4,10 @@ source [file join $flow_dir lib row.tcl]
 
 # Floorplan
 set target_utilization 0.62
+
+# Port, repair and scan-enable buffers add about 3.5% to the cell area between the
+# floorplan and the placed design, so the outline is sized for the placed area.
+set placement_growth 1.035
 set site asap7sc7p5t
 set memory_master fakeram7_128x64
 
