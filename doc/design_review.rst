@@ -43,7 +43,7 @@ test or run that covers it. Runs are those of the top-level testbench
      - serious
      - Renormalization gain 1/16, saturation that halves all three
        components together, reset to the unit vector of the identity matrix.
-     - ``model/study_tracker.py`` and run ``workload``
+     - ``model/study_tracker.py`` and run ``converge``
    * - R4
      - The input map switched at once while the output map followed later
        over the chain, so another subcarrier left with valid high for 50 to

@@ -235,7 +235,7 @@ effects in place in the ``core_clk`` domain, when ``csr_ack`` rises. A read
 returns the value after every earlier access. A typical access takes about
 eight ``reg_clk`` cycles. A write of ``COMMIT`` takes until the output
 crossbar has switched: up to one block and ``TOTAL_LAT`` more ``core_clk``
-cycles, about 215 ns at 1.4 GHz, plus the handshake.
+cycles, about 215 ns at 1.4 GHz, plus the handshake, so allow 300 ns.
 
 Register map
 ------------
@@ -407,6 +407,11 @@ configuration chain, and restarts the block count. ``dmp_valid`` is low and
 first output of the new block 0. While the ``core_clk`` domain is in reset,
 ``csr_ack`` stays low and a request waits. A request that is held across the
 reset is performed once, after it.
+
+Each reset passes two synchronizer stages and one register before it acts, so
+the logic behind it is in reset from the fourth rising edge of its clock after
+the pin falls. A request raised in the first three ``reg_clk`` cycles of a
+``reg_clk`` reset may still be performed.
 
 A reset of ``reg_clk`` alone clears the register port. It does not touch the
 data path or any register of the map. While it lasts, ``csr_ack`` and

@@ -1,0 +1,311 @@
+Verification
+============
+
+The top-level testbench ``tb/pdm_tb.sv`` drives ``pdm_top`` at its ports and
+checks every demapper output in every ``core_clk`` cycle, valid or not, and
+every register access. It is written from ``doc/interface.rst`` and looks at
+nothing inside the design. Its expected outputs come from the reference model
+``model/pdm_model.py``, which chains the unit models of the tracker, the
+matrix unit and the lane with the input crossbar, the matrix sharing, the
+output crossbar and the latency.
+
+Running the testbench
+---------------------
+
+Run every test with::
+
+    tests/run_bench.sh
+
+The script builds the testbench with Verilator from ``rtl/``,
+``rtl/macros/``, ``tb/models/`` and ``tb/pdm_tb.sv`` into ``build/tb/``,
+runs each test and prints its result, its time and its figures. It ends with
+a line ``N passed, M failed`` and exits with 1 on any failure or when the
+build fails. A run passes when its last line is ``BENCH PASS``. You can run
+one test by hand from the project's root::
+
+    build/tb/obj/pdm_tb +test=swap +period_ns=0.714
+
+``+period_ns`` sets the ``core_clk`` period and defaults to 0.714 ns, and
+``+report=N`` prints the first ``N`` mismatching cycles instead of twelve.
+``reg_clk`` runs at 5 ns and starts 1.3 ns after ``core_clk``. The ratio of
+the two periods is not an integer, so the phase between the clocks drifts by
+about 2 ps per ``reg_clk`` cycle. Every run has a watchdog of 60 us of
+simulated time and keeps ``scan_en``, ``scan_mode`` and ``scan_in`` at 0.
+
+The vectors of the bit-exact runs are generated, together with their
+expected outputs, by::
+
+    python3 tests/cases/gen_cases.py
+
+Run it again after any change to the package constants, the models or the
+channel settings. The testbench refuses vectors that were made for other
+values of ``TOTAL_LAT``, ``RST_BLOCK0``, ``LANES``, ``BLOCK_LEN`` or
+``PARTS``.
+
+How the outputs are checked
+---------------------------
+
+The testbench counts rising edges of ``core_clk`` and finds ``e0``, the first
+edge that samples ``core_rst_n`` high. It releases ``core_rst_n`` a tenth of a
+period after a rising edge. The input driven for edge ``e0 + RST_BLOCK0 + i``
+is input cycle ``i`` of block ``i / 64``, and its output is compared after
+edge ``e0 + RST_BLOCK0 + i + TOTAL_LAT``. Inputs are driven and outputs
+sampled on the falling edge.
+
+Bit-exact runs
+~~~~~~~~~~~~~~
+
+A bit-exact run uses a configuration that stays fixed while symbols flow. The
+testbench writes it during idle blocks after reset, with ``chn_valid`` low,
+and starts the traffic at a block that the vectors give. The model runs from
+block 0 on the same idle cycles. While ``chn_valid`` is low the tracker makes
+no update and every matrix stays the identity, so the idle blocks cost
+nothing but simulation time. If the configuration is not finished one edge
+before the first block of traffic, the run fails and names the generator's
+start block as the setting to raise.
+
+The only setting that changes in a bit-exact run is ``MTX_SEL`` in run
+``share``. It is written in a stretch of twelve blocks without a valid symbol,
+after the last valid block before the stretch has been latched and at least
+a block before traffic resumes. The block at which the new select takes
+effect then cannot be seen, and the model applies it from the first block
+after the stretch. The run fails if the writes land outside that window.
+
+Each mismatch is counted once per cycle, and the first twelve cycles are
+printed with the input cycle, the output, and the expected and received
+valid and data. The closing count says how many of the mismatching cycles
+fell in a ``core_rst_n`` reset.
+
+Steering runs
+~~~~~~~~~~~~~
+
+Where the configuration changes in traffic (a commit or a reset), the exact
+cycle of the change is not seen at the ports. These runs send a channel that
+is the identity and has no phase error, with random 16QAM symbols whose Y
+component has the same power as X (both on the inner, the middle or the
+outer ring). Every Stokes vector then lies in the plane whose normal is the
+reset normal, so the tracker makes no turn at any step size and every matrix
+stays the identity. The phase estimator sees no phase error. Every output
+symbol must therefore equal the symbol of the subcarrier that the maps steer
+to it, within 2 LSB in each component, with its valid, and outputs that name
+no partition must be invalid and zero. A slot whose input map entry is 12 to
+15 must give a valid zero symbol.
+
+Symbols with independent X and Y do not keep that promise. In the model the
+normal wanders at the reset step size and the error reaches 3 LSB after about
+twelve blocks. Symbols on one polarization only are worse, because their
+Stokes vectors lie on the normal's own axis and the tracker turns the normal
+away from it.
+
+While a ``COMMIT`` is pending, every output cycle must match either the old
+pair of maps or the committed pair. The switch may happen only at the first
+output symbol of a block, after the ``COMMIT`` request was raised and before
+it is acknowledged, and a block must not mix the two pairs.
+
+Resets
+~~~~~~
+
+After ``core_rst_n`` falls, every output from the third rising edge on must be
+invalid and zero until the first output of the new block 0. The two edges
+before may carry either the outputs of earlier symbols or zeros. Symbols sent
+between the fall and ``e0 + RST_BLOCK0`` of the new count must never appear.
+After the reset the maps are back at their reset values, and the checker
+expects them from the new block 0 on.
+
+Register port
+~~~~~~~~~~~~~
+
+The testbench keeps a model of every register and compares each read with
+it. It follows the four-phase handshake and checks the port in every
+``reg_clk`` cycle once both resets have been released at power-on:
+
+* ``csr_rdata`` is zero while ``csr_ack`` is low.
+* ``csr_ack`` never rises without a request.
+* ``csr_ack`` is low from the third ``reg_clk`` cycle of a ``reg_rst_n``
+  reset on. It does not rise from the fourth ``reg_clk`` cycle of a
+  ``core_rst_n`` reset on, and it is low from the fifth. The grace covers
+  the synchronizers.
+* Every access is acknowledged within 400 ``reg_clk`` cycles.
+
+A ``reg_rst_n`` reset also resets the testbench's side of the port, so the
+request in progress is dropped. ``core_rst_n`` does not, and the request is
+held across the reset, as the specification allows.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 58 20
+
+   * - run
+     - check
+     - what it does
+     - review finding
+   * - ``workload``
+     - bit-exact
+     - All twelve subcarriers, ``chn_valid`` high throughout, shuffled input
+       and output maps, a different rotation, laser phase and frequency
+       offset for every partition group, tracker steps 1 to 3. Measures the
+       throughput and gives the activity for power.
+     - R3 (partly)
+   * - ``gaps``
+     - bit-exact
+     - Regular gaps (three on, one off, then every other cycle), a whole
+       block without symbols, random single gaps, and gaps longer than the
+       largest window that cross block boundaries. Invalid cycles carry
+       random data. Windows ``N`` of 7, 1, 3 and 5 in alternating lanes.
+     - S3
+   * - ``share``
+     - bit-exact
+     - ``MTX_SEL`` west at partition 0, east at partition 5, a pair of
+       neighbors that select each other, east and own elsewhere, then every
+       select changed in traffic. Each partition group has its own slowly
+       turning polarization, so a matrix from another partition or another
+       block shows in every symbol.
+     - R5
+   * - ``windows``
+     - bit-exact
+     - Every window from ``N`` = 0 to 7 and weights 0, 1, 3, 8, 9, 12, 15,
+       16, 17, 24 and 31 over the twelve lanes, select code 3, tracker steps
+       from 0 to 15, a slot fed with zeros, a subcarrier on two slots, an
+       unused output and an output repeated. The first two blocks carry
+       words of any value, which saturate the rotator. One latency for all.
+     - R6
+   * - ``converge``
+     - bit-exact
+     - A fixed polarization at the largest tracker step (``E`` = 0) from
+       reset. Over the last four blocks the outputs must lie within an rms
+       distance of 9 LSB of the 16QAM levels. Unrotated symbols of a random
+       polarization give about 11 LSB, and the model reaches about 7.
+     - R3
+   * - ``regs``
+     - registers
+     - Every register at every location (west end, each partition, east
+       end) after reset, after two write patterns that set every bit both
+       ways, after writes to read-only and unmapped addresses, after a
+       commit, after a ``reg_rst_n`` reset (kept) and after a ``core_rst_n``
+       reset (restored). Unmapped addresses in every region read 0.
+     - R7
+   * - ``swap``
+     - steering
+     - Commits of swapped maps in traffic, a map write issued right after a
+       commit is acknowledged, maps with zero slots, a subcarrier on two
+       slots and unused outputs, two commits in a row, a commit of
+       unchanged maps, and commits in traffic with 25% random gaps. Expects
+       exactly four switches of the outputs.
+     - R4, S1, S5
+   * - ``core_reset``
+     - steering
+     - ``core_rst_n`` alone in traffic during a write, during a read, with an
+       idle port followed by a read and by a write in the first cycle after
+       the reset, while ``csr_ack`` is high and the request is still held,
+       and while a ``COMMIT`` waits for the output crossbar. Maps committed
+       before a reset must be gone after it, a held write must be performed
+       once on the reset registers, a held read must return the reset
+       value, and an acknowledged write must not be performed again after
+       the reset.
+     - R1
+   * - ``reg_reset``
+     - bit-exact and registers
+     - Traffic with a fixed configuration while ``reg_rst_n`` is pulsed during
+       a write, during reads of the east end and of partition 5 whose
+       responses are still on their way, with a write request raised in the
+       fourth cycle of the reset and dropped before its end (it must be
+       ignored), and while a ``COMMIT`` waits. Each reset is followed by an
+       access in the first cycle after it. A write cut by the reset may have
+       been performed or not, but a later write must not be undone by it,
+       and a read after the reset must get its own value.
+     - R1, S4
+
+Throughput
+----------
+
+Run ``workload`` counts the valid demapper symbols over the steady window,
+from the first output cycle with a valid symbol to the last, and prints them
+per cycle as ``FIGURE symbols_per_cycle``. It also prints the start and end of
+that window in ns (``FIGURE steady_start_ns`` and ``FIGURE steady_end_ns``),
+which you can use as the window for power.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - goal
+     - measured
+   * - ``symbols_per_cycle``
+     - 12
+     - 12.000
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - result on the RTL of this revision
+   * - ``workload``, ``gaps``, ``share``, ``windows``, ``converge``
+     - pass, every output bit-exact
+   * - ``regs``, ``swap``, ``reg_reset``
+     - pass
+   * - ``core_reset``
+     - fail: after each ``core_rst_n`` fall, ``dmp_valid`` stays at ``fff``
+       with data from the 3rd to the 10th edge, where zero is required
+       from the 3rd edge
+
+All nine runs take about 1.5 s together in Verilator. Line coverage of the
+RTL over all runs, measured with Verilator's line coverage, leaves
+unreached only saturation branches of the matrix rows, the derotation and
+the tracker's normal, and the default state of the register block.
+
+Vector files
+------------
+
+``tests/cases/gen_cases.py`` writes three files for each bit-exact run, each
+starting with a comment line that names the generator. All are read with
+``$readmemh``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - word
+     - content
+   * - ``NAME_cfg.hex``
+     - 48 bits
+     - kind (4 bits), address (12), data (32). Kind 1 is a write before
+       traffic, 2 the start block, 3 a package constant that the vectors were
+       made for, 4 a write in traffic and 5 the edges between which those
+       writes must land.
+   * - ``NAME_stim.hex``
+     - 388 bits
+     - bit 385 marks an entry, bit 384 is ``chn_valid`` and bits 383 to 0
+       are ``chn_data``, one word per cycle from the start block on.
+   * - ``NAME_exp.hex``
+     - 400 bits
+     - bit 396 marks an entry, bits 395 to 384 are ``dmp_valid`` and bits 383
+       to 0 are ``dmp_data``, one word per output cycle.
+
+The channel of every partition group is a random unitary polarization
+rotation, optionally turning slowly, then a laser phase with a random walk
+and a frequency offset for each subcarrier, Gaussian noise of 1.5 to 2 LSB,
+and rounding to 8 bits with saturation.
+
+Known gaps
+----------
+
+* ``TRK_STEP`` and ``CPE_LANEn`` are never changed while symbols are in
+  flight, because the unit models take one setting for a whole stream. Their
+  behaviour at the change (next symbol, next cycle) is not checked.
+* A ``reg_rst_n`` reset that cuts a write cannot show whether the write was
+  performed, and the testbench accepts either outcome. It does check that
+  the write is not performed later.
+* The steering runs tolerate 2 LSB in each component and check the matrices
+  only for staying the identity. The arithmetic is checked by the bit-exact
+  runs alone.
+* The register port is checked against the specification's outcomes, not
+  cycle by cycle, and the acknowledge time of ``COMMIT`` is not bounded
+  beyond the watchdog.
+* Scan (R2) is checked by the scan shift simulation, not by this testbench,
+  and ``LANES = 1`` has not been run.
