@@ -1,5 +1,5 @@
 Floorplan and power grid
-========================
+------------------------
 
 The block is one row of six identical partitions between the channelizer to
 the south and the demapper to the north. The through-bus enters the row at
@@ -16,7 +16,7 @@ pinned when the RTL is frozen. Timing that involves the SRAM rests on its
 typical-only model and is an estimate.
 
 Partition outline
------------------
+~~~~~~~~~~~~~~~~~
 
 The outline holds the synthesized cell area, counted with every flip-flop
 already swapped for its scan twin, plus both SRAMs, at 62% utilization. The
@@ -51,7 +51,7 @@ south and north edges, so that the outer supply rails lie inside the outline.
      - 64.2%
 
 Memories
-~~~~~~~~
+^^^^^^^^
 
 Both SRAMs sit on the south edge at the middle of the partition, back to
 back. The lane 0 memory is the western one, unmirrored, with its pin edge
@@ -64,7 +64,7 @@ Rows end 2.16 um from each pin edge, which leaves room for the pin access and
 the hold buffers that the SRAM inputs need, and 1.08 um north of the SRAMs.
 
 Pins
-~~~~
+^^^^
 
 .. list-table::
    :header-rows: 1
@@ -101,7 +101,7 @@ that each chain starts and ends beside its own flops. ``runs/004-bus-pin-order.r
 and ``runs/005-scan-pin-spread.rst`` give the effect of both.
 
 Partition power grid
-~~~~~~~~~~~~~~~~~~~~
+^^^^^^^^^^^^^^^^^^^^
 
 .. list-table::
    :header-rows: 1
@@ -135,7 +135,7 @@ and of the M5 straps between M6 straps (about 1.2 mV), at the placed power
 estimate below. The total of 0.2% is a quarter of the share.
 
 Top outline
------------
+~~~~~~~~~~~
 
 The die height is the partition height plus the south strip and the north
 margin. The width is four times the height, and the two end regions take what
@@ -180,7 +180,7 @@ tracks of the top are shifted to run on the partitions' own, so that these
 wires meet the pins on track.
 
 Top pins
-~~~~~~~~
+^^^^^^^^
 
 .. list-table::
    :header-rows: 1
@@ -212,7 +212,7 @@ more than the end region holds, so M3 takes a third of them. ``chn_data`` and
 ``dmp_data`` go bit by bit, like the partition's bus pins.
 
 Top power grid and bumps
-~~~~~~~~~~~~~~~~~~~~~~~~
+^^^^^^^^^^^^^^^^^^^^^^^^
 
 .. list-table::
    :header-rows: 1
@@ -259,7 +259,7 @@ strap of the pad's net), under ``[power.sources]``, where the sign-off
 configuration can include them.
 
 Scan chains
------------
+~~~~~~~~~~~
 
 Synthesis maps every flip-flop to ``DFFHQNx*``. After the floorplan each one
 becomes the ``SDFHx*`` of the same drive and Vt. After the first, timed global
@@ -289,7 +289,7 @@ partitions. The flops of each synchronizer (names that match ``*sync*``) stay
 together in stage order, so that no chain ends on a first stage.
 
 Checks
-------
+~~~~~~
 
 ``make check-floorplan`` runs ``scripts/check_floorplan.py`` on the placed DEF
 of each level and the flow's settings, and fails on any miss. It holds each
@@ -299,7 +299,7 @@ M1 to M7 with M8 and M9 for supply only), complete and balanced scan chains
 and a ``scan_en`` that reaches every SE pin through buffers alone.
 
 Placed results
---------------
+~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1

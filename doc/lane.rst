@@ -347,8 +347,8 @@ it slips. With no offset at 18 dB the symbol error rate rises from
 ``4.3e-4`` to ``3.6e-3``, which is the cost of the estimate's phase noise with
 a window of nine symbols.
 
-Size
-~~~~
+Lane size
+~~~~~~~~~
 
 A trial synthesis of ``pdm_lane`` alone at 714 ps with the slow RVT and LVT
 libraries, the SRAM as its macro, gave the following counts. They are

@@ -220,13 +220,43 @@ Top units
 Size
 ----
 
-The cell counts are taken from synthesis of the full-size RTL. They are
-recorded in `Synthesis results`_ once the partition is complete.
+The cell counts below come from synthesis of the full-size RTL at the SS
+corner, with register names and polarity kept for the sign-off checks (about
+one inverter for each register, because the kit's flip-flops have only a QN
+output) and before scan insertion. Both values of ``LANES`` were synthesized.
 
-Synthesis results
-~~~~~~~~~~~~~~~~~
+.. list-table::
+   :header-rows: 1
 
-Not yet recorded.
+   * - level
+     - ``LANES = 1``
+     - ``LANES = 2``
+     - planned
+     - limit
+   * - ``pdm_partition``
+     - 39,116 cells, 8,579 flip-flops
+     - 63,711 cells, 14,175 flip-flops
+     - 52,000 (30,000 at one lane)
+     - 104,000
+   * - ``pdm_top``, own cells
+     - 8,407 cells, 1,595 flip-flops
+     - 9,937 cells, 1,592 flip-flops
+     - 25,000
+     - 50,000
+
+``LANES = 2`` comes nearest the planned 52,000 cells per partition (11,700
+over, against 12,900 under at one lane), and only two lanes carry the twelve
+subcarriers that the throughput target asks for. ``LANES`` is therefore 2.
+The planned sizes are corrected to the synthesized ones: about 64,000 cells
+per partition, which is 22% over the first estimate, and about 10,000 own
+cells at the top, which holds little beyond the crossbar registers and the
+register block. The whole block is then about 392,000 cells.
+
+The partition's growth over the estimate lies in the lanes (about 19,500
+cells each, of which about 4,300 are the rotator's Booth multipliers and
+their pipeline) and in the registers that the fixed tracking loop and the
+CORDIC engines need. The netlist stays well inside the limit, and the
+outline is sized from it (see `Floorplan and power grid`_).
 
 .. include:: tracker.rst
 
