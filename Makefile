@@ -9,6 +9,7 @@ SIGNOFF_CORES ?= 8
 
 include tools/synth.mk
 include tools/pnr.mk
+include tools/sim.mk
 
 # Unit tests and model checks
 .PHONY: unit model-test bench
@@ -31,6 +32,12 @@ signoff-lock:
 signoff-function:
 	$(SIGNOFF) run signoff/pdm_partition.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out build/signoff/pdm_partition.function
 	$(SIGNOFF) run signoff/pdm_top.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out build/signoff/pdm_top.function
+
+# Mutants of the RTL against the testbench
+.PHONY: signoff-mutants
+signoff-mutants:
+	$(SIGNOFF) run signoff/pdm_partition.toml --only mutants -j $(SIGNOFF_CORES) --out build/signoff/pdm_partition.mutants
+	$(SIGNOFF) run signoff/pdm_top.toml --only mutants -j $(SIGNOFF_CORES) --out build/signoff/pdm_top.mutants
 
 # Constraints and taps on the placed layouts
 .PHONY: signoff-early
