@@ -53,4 +53,4 @@ eq-placed: place-partition place-top
 
 # Everything that a landing must pass
 .PHONY: ci
-ci: signoff-lock unit model-test signoff-function cells synth-partition synth-top cellrpt-partition cellrpt-top pnr check-floorplan signoff-early eq-placed
+ci: signoff-lock unit model-test xprop-sim signoff-function cells synth-partition synth-top cellrpt-partition cellrpt-top pnr check-floorplan scan-sim signoff-early eq-placed

@@ -33,8 +33,8 @@ test or run that covers it. Runs are those of the top-level testbench
      - serious
      - ``scan_en`` reaches every scan flop and clock gate through buffers
        alone and is timed in the shift mode.
-     - scan shift simulation with a capture between two loads (not yet
-       written, see the open items in the README)
+     - scan shift simulation with a capture between two loads
+       (``tests/scan/``, ``make scan-sim``)
    * - R3
      - A renormalization of gain 1 from a normal 13 cycles old diverges
        (``|n|^2 - 1`` grows from 0.02 to 2.46 in 46 cycles), per-component
