@@ -55,7 +55,9 @@ then hold that symbol, or values computed from it, at the following edges.
 
    * - point
      - edge
-   * - delay line output, matrix register for the first symbol of a block
+   * - delay line output
+     - ``m + MTX_LATCH - 1``
+   * - decoded symbol, matrix register for the first symbol of a block
      - ``m + MTX_LATCH``
    * - rotated symbol
      - ``m + MTX_LATCH + 3``
@@ -64,13 +66,13 @@ then hold that symbol, or values computed from it, at the following edges.
    * - window sum of the symbol's own window
      - ``m + MTX_LATCH + 17``
    * - coupled sum, normalized sum
-     - ``m + MTX_LATCH + 19``, ``+ 20``
+     - ``m + MTX_LATCH + 19``, ``+ 21``
    * - angle, unwrapped phase
-     - ``m + MTX_LATCH + 30``, ``+ 32``
+     - ``m + MTX_LATCH + 31``, ``+ 33``
    * - ``out_valid``, ``out_sym``
      - ``m + LANE_LAT``
 
-``LANE_LAT = MTX_LATCH + 44`` and ``PART_LAT = LANE_LAT + 1``. No setting
+``LANE_LAT = MTX_LATCH + 46`` and ``PART_LAT = LANE_LAT + 1``. No setting
 changes them.
 
 Delay line
@@ -83,24 +85,28 @@ the last two symbols as one word, the older one in bits [31:0]. On a read
 edge it reads the word written ``G`` edges before, where ``G`` is odd. The
 register after the SRAM takes the older half on the edge after the read and
 the newer half one edge later, so every symbol is delayed by ``G + 4`` edges,
-whichever phase it arrived in. An even ``MTX_LATCH`` gets one more register
-after the read stage.
+whichever phase it arrived in. The symbol leaves the delay line at
+``MTX_LATCH - 1``, one edge before its matrix is latched, and an odd
+``MTX_LATCH`` gets one more register after the read stage.
 
 .. math::
 
-   G = \mathrm{MTX\_LATCH} - 4 - (1 \text{ if MTX\_LATCH is even})
+   G = \mathrm{MTX\_LATCH} - 5 - (1 \text{ if MTX\_LATCH is odd})
 
 The read address trails the write address by ``(G + 1) / 2`` words. A word is
 overwritten 256 edges after it was written, so ``G`` must stay below 256 and
-``MTX_LATCH`` at or below 259. The RTL stops at elaboration otherwise. For
+``MTX_LATCH`` at or below 261. The RTL stops at elaboration otherwise. For
 example, ``MTX_LATCH = 170`` gives ``G = 165``, a read address 83 words
-behind and ``LANE_LAT = 214``.
+behind and ``LANE_LAT = 216``.
 
 The valid and start flags do not fit in the word. They travel in flip-flops
-beside it, valid for ``MTX_LATCH`` edges and start for ``MTX_LATCH - 1``. The
-delayed start enables the matrix register, which therefore takes ``mtx`` at
-edge ``m_b + MTX_LATCH`` of the interface, together with the first symbol of
-block ``b``, and holds it for the whole block. It resets to the identity.
+beside it for ``MTX_LATCH - 1`` edges, and the last stage of the start flag
+is kept in eight copies, one for each coefficient. The delayed start enables
+the matrix register, which therefore takes ``mtx`` at edge
+``m_b + MTX_LATCH`` of the interface, together with the decoded first symbol
+of block ``b``, and holds it for the whole block. It resets to the identity.
+The matrix register is part of the rotator, where each of the four output
+parts keeps its own copy of the matrix row that it reads.
 
 An invalid symbol leaves the delay line as zero. Unwritten SRAM words never
 reach the datapath after reset, and an invalid cycle adds nothing to the
@@ -116,11 +122,13 @@ rotated symbol has the layout of the input. A unitary matrix keeps a 16QAM
 component within 120, and saturation acts only on noise peaks and on
 matrices that are not unitary.
 
-The first stage forms four radix-4 Booth rows of the coefficient for each
-product, 16 rows for each part, and compresses them to four rows in
-carry-save form. A negative row is taken as its ones' complement, and the
-missing ones are added in the second stage together with the rounding half.
-The third stage saturates.
+The first stage decodes the symbol's components into radix-4 Booth digits,
+on the edge at which the matrix register takes the block's matrix. The second
+forms four Booth rows of the coefficient for each product, 16 rows for each
+part, and compresses them to four rows in carry-save form. A negative row is
+taken as its ones' complement. The third stage adds the missing ones and the
+rounding half, reduces the sum to two rows and resolves only the carry out of
+their low ten bits. The fourth adds the upper twelve bits and saturates.
 
 Phase estimator
 ~~~~~~~~~~~~~~~
@@ -258,7 +266,7 @@ selects running totals and holds no partial sums.
 ``rst`` clears the flags, the SRAM phase and address, the running totals and
 the unwrap state (to 0), and sets the matrix to the identity. The other data
 registers are not reset. The delay line releases only zeros for
-``MTX_LATCH`` edges after a reset, which flushes them before the first valid
+``MTX_LATCH - 1`` edges after a reset, which flushes them before the first valid
 symbol arrives. ``out_sym`` is zero for every invalid cycle from ``LANE_LAT``
 edges after the end of a reset. Before that its value is undefined.
 
@@ -394,9 +402,8 @@ estimates before layout, and the approved cell list was not applied.
      - 19,497
      - 5,280
 
-This is about 4,500 cells above the plan's 15,000 for a lane. The layout
-estimate of the synthesis met 714 ps, but a timing report of the same
-netlist without it shows the first stages of the rotator and of the coupling
-up to 112 ps short. Synthesized for 600 ps, the lane met 714 ps in that
-report at 22,158 cells, so the stages fit the period. Layout will show which
-of the two figures holds.
+This is about 4,500 cells above the plan's 15,000 for a lane. The counts
+are those of the first pipeline, whose Booth decoding, normalization and first
+derotation step missed 714 ps by up to 250 ps in the partition's synthesis.
+Each of these got a register stage of its own, high fan-out registers got
+copies, and wide sums were split, which added about 600 registers to a lane.

@@ -153,19 +153,20 @@ The west register takes a symbol at edge ``m``. The tracker registers it at
    * - edge
      - stage
    * - ``m + 1``
-     - squares and cross products of the symbol
+     - squares of the symbol, cross products by 4-bit halves of Y
    * - ``m + 2``
      - Stokes vector, zero test
    * - ``m + 3``
      - leading one of ``s0``, shift, mantissa index
    * - ``m + 4``
-     - normal read, projection products, ``R[i]``, squares of ``c_k``
+     - normal read, projection products, ``R[i]``
    * - ``m + 5``
-     - ``d``, ``v``, ``rho``
+     - ``d``, ``t_k R[i]`` by 4-bit halves of ``R[i]``, squares of ``c_k``
    * - ``m + 6``
-     - ``d^2``, ``|d|``
+     - ``d^2`` by 6-bit halves of ``d``, ``|d|``, ``v``, ``rho``
    * - ``m + 7``
-     - ``W`` and ``alpha`` with the step size
+     - ``W`` and ``alpha`` with the step size, Booth digits of ``2 v_k + 1``
+       and of ``nu_k``
    * - ``m + 8``
      - ``W (2 v_k + 1)``, and ``alpha nu_k`` in two 6-bit halves of ``nu_k``
    * - ``m + 9``
@@ -291,9 +292,10 @@ symbols of its 256.
 
 Each engine is busy for 60 cycles, less than the 64 between snapshots, so
 one job per engine is in flight and the two engines overlap on consecutive
-blocks. The inner products read the previous matrix at edges 62 to 86,
-and that matrix was written 64 cycles after its own snapshot plus 119, at
-edge 55 of the current one. Snapshots must therefore come at least 64
+blocks. The inner products take their weights from the previous matrix at
+edges 61 and 74, partly through sums that follow it one edge behind, and
+that matrix was written 64 cycles after its own snapshot plus 119, at edge 55
+of the current one. Snapshots must therefore come at least 64
 cycles apart, which the block structure guarantees.
 
 Clock gating
