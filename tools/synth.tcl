@@ -74,6 +74,9 @@ read_sdc -read_dir /opt/signoff constraints/${level}_func.sdc
 # share one clock edge here. Without a latency the ports would count from the clock pin.
 set_clock_latency 0 [all_clocks]
 
+# Sign-off times every path with a 5% late derate, which the estimate otherwise leaves out.
+set_layout_estimate -figures {derate 0.05}
+
 # build
 file mkdir $out
 synthesize -effort [dict get $options effort] -stages $out/stages
