@@ -51,6 +51,11 @@ unset_case_analysis [get_ports $case_ports]
 repair_design
 set_case_analysis 0 [get_ports $case_ports]
 detailed_placement
+
+# repair setup on the placed wires
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 5
+detailed_placement
 check_placement
 check_tap_distance $tap_master 30
 
