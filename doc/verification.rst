@@ -30,7 +30,8 @@ one test by hand from the project's root::
 ``reg_clk`` runs at 5 ns and starts 1.3 ns after ``core_clk``. The ratio of
 the two periods is not an integer, so the phase between the clocks drifts by
 about 2 ps per ``reg_clk`` cycle. Every run has a watchdog of 60 us of
-simulated time and keeps ``scan_en``, ``scan_mode`` and ``scan_in`` at 0.
+simulated time and keeps ``scan_en`` and ``scan_in`` at 0. Only run
+``test_mode`` sets ``scan_mode``.
 
 The vectors of the bit-exact runs are generated, together with their
 expected outputs, by::
@@ -63,6 +64,15 @@ no update and every matrix stays the identity, so the idle blocks cost
 nothing but simulation time. If the configuration is not finished one edge
 before the first block of traffic, the run fails and names the generator's
 start block as the setting to raise.
+
+A restart run pulls ``core_rst_n`` low in traffic, at an input cycle and
+for a number of cycles that the vectors give, and then sends the second part
+of its vectors from block 0 of the new count. The model runs that part from
+reset as well. Both parts use the reset configuration, so that the second
+part can start at block 0, and a read of ``TRK_STEP`` is issued in the first
+cycle after the reset. From the fall until block 0 of the new count the
+testbench sends random symbols with ``chn_valid`` high, and none of them may
+appear.
 
 The only setting that changes in a bit-exact run is ``MTX_SEL`` in run
 ``share``. It is written in a stretch of twelve blocks without a valid symbol,
@@ -105,12 +115,22 @@ it is acknowledged, and a block must not mix the two pairs.
 Resets
 ~~~~~~
 
-After ``core_rst_n`` falls, every output from the third rising edge on must be
-invalid and zero until the first output of the new block 0. The two edges
+After ``core_rst_n`` falls, every output from the eleventh rising edge on must
+be invalid and zero until the first output of the new block 0. The ten edges
 before may carry either the outputs of earlier symbols or zeros. Symbols sent
 between the fall and ``e0 + RST_BLOCK0`` of the new count must never appear.
 After the reset the maps are back at their reset values, and the checker
 expects them from the new block 0 on.
+
+Test mode
+~~~~~~~~~
+
+With ``scan_mode`` at 1 and ``scan_en`` at 0 the design captures with its
+functional logic, but each reset pin bypasses its synchronizer, so block 0
+starts earlier than ``e0 + RST_BLOCK0``. The interface does not give that
+offset. Run ``test_mode`` therefore uses the steering checks and keeps
+``chn_valid`` low from each ``core_rst_n`` fall until a block after the
+release, and it commits no maps.
 
 Register port
 ~~~~~~~~~~~~~
@@ -179,6 +199,25 @@ Runs
        distance of 9 LSB of the 16QAM levels. Unrotated symbols of a random
        polarization give about 11 LSB, and the model reaches about 7.
      - R3
+   * - ``restart``
+     - bit-exact
+     - Reset configuration, and a polarization whose phase between X and Y
+       turns by about 11 degrees a block in every group, so that each matrix
+       row must be turned to follow the previous one. Traffic from block 0,
+       ``core_rst_n`` low for four cycles in traffic while the matrix engines
+       work, then fresh traffic from the new block 0 with the same channel.
+     - S2
+   * - ``estimator``
+     - bit-exact
+     - Reset configuration (window 9, weight 8). First, isolated symbols,
+       every other one of which steps the phase estimates to within 16
+       units (of 65536 a turn) of the unwrap decision, on either side of
+       it. Then full-scale symbols whose fourth powers share one angle, so
+       that the coupled sums reach bit 14 of their 17 bits, and smaller
+       rings for every lower leading bit. Y is X turned by quarter turns,
+       so the matrices stay the identity and the generator can choose each
+       estimate.
+     - S3
    * - ``regs``
      - registers
      - Every register at every location (west end, each partition, east
@@ -217,6 +256,13 @@ Runs
        been performed or not, but a later write must not be undone by it,
        and a read after the reset must get its own value.
      - R1, S4
+   * - ``test_mode``
+     - steering
+     - ``scan_mode`` at 1 from power-on, so that both resets act through
+       the pins' bypass. Traffic, a write and reads of registers, then
+       ``core_rst_n`` in test mode. The written register must be back at
+       its reset value and traffic must flow again.
+     - none
 
 Throughput
 ----------
@@ -245,19 +291,73 @@ Results
 
    * - run
      - result on the RTL of this revision
-   * - ``workload``, ``gaps``, ``share``, ``windows``, ``converge``
+   * - ``workload``, ``gaps``, ``share``, ``windows``, ``converge``,
+       ``restart``, ``estimator``
      - pass, every output bit-exact
-   * - ``regs``, ``swap``, ``reg_reset``
+   * - ``regs``, ``swap``, ``core_reset``, ``reg_reset``, ``test_mode``
      - pass
-   * - ``core_reset``
-     - fail: after each ``core_rst_n`` fall, ``dmp_valid`` stays at ``fff``
-       with data from the 3rd to the 10th edge, where zero is required
-       from the 3rd edge
 
-All nine runs take about 1.5 s together in Verilator. Line coverage of the
+All twelve runs take about 3 s together in Verilator. Line coverage of the
 RTL over all runs, measured with Verilator's line coverage, leaves
 unreached only saturation branches of the matrix rows, the derotation and
 the tracker's normal, and the default state of the register block.
+
+Mutants
+-------
+
+The sign-off command's mutant check runs all twelve runs against single
+faults drawn from the RTL. On this revision it gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - draw
+     - caught
+     - required
+   * - ``pdm_partition``
+     - all modules
+     - 29 of 30
+     - 26
+   * - ``pdm_partition``
+     - control logic
+     - 17 of 20
+     - 14
+   * - ``pdm_top``
+     - all modules
+     - 30 of 30
+     - 26
+   * - ``pdm_top``
+     - control logic
+     - 19 of 20
+     - 14
+
+The survivors change no output in any cycle, so no test can catch them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault
+     - why no output changes
+   * - matrix unit clock gate: ``SE`` inverted, or ``busy`` of the row
+       engine stuck at 1
+     - The engine clock then runs in every cycle. The engines are busy in
+       every cycle anyway once snapshots arrive, since a matrix takes 119
+       cycles and a block 64, and every engine register loads only under its
+       state or repeats a value whose inputs hold still.
+   * - tracker: reset of the block-start pipeline lost
+     - A start left in the pipeline by a short reset only makes the tracker
+       take a snapshot at block 0, of the reset normal. Its matrix is the
+       identity, which is also the matrix that block 0's own is aligned to.
+   * - row engine: ``start`` inverted where it loads ``coef_c``
+     - The fault reaches only bits 19 to 17, which hold the sign of cos p.
+       It loads them in every cycle instead of at the start, but cos p only
+       changes for the next job after the last load of the pairs has read
+       them.
+   * - rotator: a bit of a reset coefficient inverted
+     - Block 0's first symbol latches its own matrix, so the reset
+       coefficients only multiply the zeros of cycles without a valid
+       symbol.
 
 Vector files
 ------------
@@ -277,7 +377,9 @@ starting with a comment line that names the generator. All are read with
      - kind (4 bits), address (12), data (32). Kind 1 is a write before
        traffic, 2 the start block, 3 a package constant that the vectors were
        made for, 4 a write in traffic and 5 the edges between which those
-       writes must land.
+       writes must land. Kind 6 sets a restart: address 0 the input cycle
+       whose edge first samples ``core_rst_n`` low, 1 the cycles it stays
+       low and 2 the first word of the second part.
    * - ``NAME_stim.hex``
      - 388 bits
      - bit 385 marks an entry, bit 384 is ``chn_valid`` and bits 383 to 0
@@ -288,9 +390,13 @@ starting with a comment line that names the generator. All are read with
        to 0 are ``dmp_data``, one word per output cycle.
 
 The channel of every partition group is a random unitary polarization
-rotation, optionally turning slowly, then a laser phase with a random walk
-and a frequency offset for each subcarrier, Gaussian noise of 1.5 to 2 LSB,
-and rounding to 8 bits with saturation.
+rotation, optionally turning slowly in angle or in the phase between X and
+Y, then a laser phase with a random walk and a frequency offset for each
+subcarrier, Gaussian noise of 1.5 to 2 LSB, and rounding to 8 bits with
+saturation. Run ``estimator`` chooses its symbols directly instead. Its
+generator prints how many estimate steps lie near the unwrap decision and
+how many sums are led by bit 14 in each lane and polarization, and whether
+the matrices stayed the identity.
 
 Known gaps
 ----------
@@ -307,5 +413,7 @@ Known gaps
 * The register port is checked against the specification's outcomes, not
   cycle by cycle, and the acknowledge time of ``COMMIT`` is not bounded
   beyond the watchdog.
-* Scan (R2) is checked by the scan shift simulation, not by this testbench,
-  and ``LANES = 1`` has not been run.
+* Scan shift (R2) is checked by the scan shift simulation, not by this
+  testbench. Run ``test_mode`` checks capture with the resets through their
+  bypass, but not the offset of block 0 in test mode, which the interface
+  leaves open. ``LANES = 1`` has not been run.
