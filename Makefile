@@ -30,8 +30,8 @@ signoff-lock:
 	$(SIGNOFF) lock
 
 signoff-function:
-	$(SIGNOFF) run signoff/pdm_partition.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out build/signoff/pdm_partition.function
-	$(SIGNOFF) run signoff/pdm_top.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out build/signoff/pdm_top.function
+	$(SIGNOFF) run signoff/pdm_partition.toml --only lock,design,bench,coverage -j $(SIGNOFF_CORES) --out build/signoff/pdm_partition.function
+	$(SIGNOFF) run signoff/pdm_top.toml --only lock,design,bench,coverage -j $(SIGNOFF_CORES) --out build/signoff/pdm_top.function
 
 # Mutants of the RTL against the testbench
 .PHONY: signoff-mutants
@@ -53,4 +53,4 @@ eq-placed: place-partition place-top
 
 # Everything that a landing must pass
 .PHONY: ci
-ci: signoff-lock unit model-test xprop-sim signoff-function cells synth-partition synth-top cellrpt-partition cellrpt-top pnr check-floorplan scan-sim signoff-early eq-placed
+ci: signoff-lock unit model-test xprop-sim signoff-function signoff-mutants cells synth-partition synth-top cellrpt-partition cellrpt-top pnr check-floorplan scan-sim signoff-early eq-placed
