@@ -10,6 +10,7 @@ SIGNOFF_CORES ?= 8
 include tools/synth.mk
 include tools/pnr.mk
 include tools/sim.mk
+include tools/flat.mk
 
 # Unit tests and model checks
 .PHONY: unit model-test bench
