@@ -49,3 +49,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
+
+# part_index is tied at the top and never changes while the block runs
+[[crossing]]
+scheme = "static"
+from = ["part_index"]
+reason = "a strap tied to a constant in each copy at the top; the SDC bounds it only because it cannot take case analysis"

@@ -323,6 +323,9 @@ proc drive_element {element net} {
       $bterm disconnect
       if {[llength [$old getITerms]] == 0 && [llength [$old getBTerms]] == 0} {
         odb::dbNet_destroy $old
+      } elseif {[$old getName] eq $element} {
+        # A net left with the port's name would read as a second driver of the port.
+        $old rename "scan_[string map {[ _ ] {}} $element]_chain"
       }
     }
     $bterm connect $net
