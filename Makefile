@@ -46,12 +46,27 @@ signoff-early: place-partition place-top
 	$(SIGNOFF) run signoff/pdm_partition.toml --early $(PNR_PART)/place.def -j $(SIGNOFF_CORES) --out build/signoff/pdm_partition.early
 	$(SIGNOFF) run signoff/pdm_top.toml --early $(PNR_TOP)/place.def -j $(SIGNOFF_CORES) --out build/signoff/pdm_top.early
 
-# Equivalence of the placed netlists, scan flops in, against the RTL
-.PHONY: eq-placed
-eq-placed: place-partition place-top
-	$(MAKE) eq-partition NETLIST=$(PNR_PART)/place.v
-	$(MAKE) eq-top NETLIST=$(PNR_TOP)/place.v
+# Equivalence of the last netlists of the flow, scan flops in, against the RTL
+.PHONY: eq-final
+eq-final: final-partition final-top
+	$(MAKE) eq-partition NETLIST=$(PNR_PART)/final.v
+	$(MAKE) eq-top NETLIST=$(PNR_TOP)/final.v
+
+# Routing, grid, macros and timing of the routed levels
+SIGNOFF_ROUTED = routing,macros,grid,placement,parasitics,corners,slack,electrical,constrained,sdc,exceptions
+.PHONY: signoff-routed
+signoff-routed: layout
+	$(SIGNOFF) run signoff/pdm_partition.toml --only $(SIGNOFF_ROUTED) -j $(SIGNOFF_CORES) --out build/signoff/pdm_partition.routed
+	$(SIGNOFF) run signoff/pdm_top.toml --only $(SIGNOFF_ROUTED) -j $(SIGNOFF_CORES) --out build/signoff/pdm_top.routed
+
+# Every check of the sign-off command, partition first, then the project's own checks
+.PHONY: signoff
+signoff: layout
+	$(SIGNOFF) run signoff/pdm_partition.toml -j $(SIGNOFF_CORES)
+	$(SIGNOFF) run signoff/pdm_top.toml -j $(SIGNOFF_CORES)
+	$(MAKE) scan-sim SCAN_STAGE=final
+	$(MAKE) xprop-sim flat-timing level-report ir-sum
 
 # Everything that a landing must pass
 .PHONY: ci
-ci: signoff-lock unit model-test xprop-sim signoff-function signoff-mutants cells synth-partition synth-top cellrpt-partition cellrpt-top pnr check-floorplan scan-sim signoff-early eq-placed
+ci: signoff-lock unit model-test xprop-sim signoff-function signoff-mutants cells synth-partition synth-top cellrpt-partition cellrpt-top pnr check-floorplan scan-sim signoff-early layout eq-final signoff-routed

@@ -331,3 +331,140 @@ one cycle. All 14 failing top registers are reached from ``core_rst_n``,
 whose scan-mode bypass of the reset synchronizer is a path from the west pin
 to registers up to 680 um away under a bound of one cycle. Both are recorded
 in ``runs/``.
+
+Clock tree and routing
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each level goes from placement through four more stages, each with a
+script in ``flow/LEVEL/``: ``clock``, ``route``, ``eco`` and ``final``. You
+build them one by one with ``make cts-partition``, ``route-partition``,
+``eco-partition``, ``final-partition`` and ``gds-partition`` (and the same
+for ``-top``), or all at once with ``make layout``, which takes both levels
+from their netlists to GDS with the partition's abstract, its three timing
+views and the pictures. Every stage
+after the tree reads the constraints with ``clock_tree_built`` set, so the
+port budgets count from the registers' mean clock arrival, and it times
+``func`` and ``shift`` together at SS and FF.
+
+The partition has one tree from the approved tree cells, with a skew bound
+of 20 ps and a slew aim of 40 ps on wires estimated on M5. Both SRAM clock
+pins stay off the clock while the tree is built and are then hung on the
+nearest leaf, because the tree builder would otherwise clock them well
+before the registers. Hold is repaired with 10 ps in hand, since hold inside
+a partition reads 4 to 6 ps worse in flat timing than alone. At both levels
+the repairs after the tree use no inverters, so that the scan chains and
+the scan enable still pass through buffers alone
+(``runs/015-inverters-in-scan-links.rst``).
+
+The top's ``core_clk`` runs on a trunk of ``BUFx16f`` repeaters along the
+middle of the north margin, from the west port to the middle of the row and
+then evenly to the middle of each half. Each half feeds a tap above the
+clock pin of each of its partitions and a feed to each register group: the
+end region beyond the outer partition's clock pin, and the north margin
+between. The tree builder builds the groups' trees below their feeds. Each
+tap is then sized so that the six clock pins meet at both corners, and each
+group is delayed at its feed until its mean latency meets the mean latency
+of the partitions' flops, which is the pin's arrival plus the midpoint of
+the clock tree paths in the partition's timing view. The ECO stage measures
+the groups again on extracted wires and adds a sized buffer at the root of
+a group that falls more than 10 ps short. ``reg_clk`` is delayed at its port
+to about the same latency, because both clocks run in phase in ``shift``.
+``runs/010-top-clock-trunk.rst`` gives the derivation.
+
+.. list-table:: Mean clock latency on the final top, extracted
+   :header-rows: 1
+
+   * - sinks
+     - SS
+     - FF
+   * - flops of partitions 0 to 5
+     - 523.0 to 531.7 ps
+     - 324.9 to 336.6 ps
+   * - west end registers
+     - 528.4 ps
+     - 330.1 ps
+   * - east end registers
+     - 530.1 ps
+     - 322.2 ps
+   * - ``reg_clk`` registers
+     - 592.9 ps
+     - 317.9 ps
+
+Partitions route signals on M2 to M6 with pin access on M1, and the top on
+M2 to M7, with the clock nets above the leaves on M4 and higher. Each level
+is routed globally, repaired on the global routes and routed in detail. The ECO stage
+extracts the routed wires with the platform's rules and repairs what they
+still miss. The final stage fills every row with decaps and fillers, checks
+the routes, the wiring and antennas, and writes ``final.odb``, ``final.def``
+and ``final.v`` before any extraction, then ``final.sdc`` and
+``final.spef``. ``scripts/merge_gds.py`` streams each final DEF with the
+platform's KLayout layer map and the kit's cell GDS into ``final.gds``,
+draws the level's pin shapes as metal as well, keeps the SRAM as a black
+box and, at the top, takes the partition's GDS as its cell. The
+partition's abstract LEF and its timing views at SS, TT and FF come from
+its final stage, one session a corner.
+
+Two stages work around the floorplan until it changes. The top's clock
+stage moves each partition by less than 0.048 um onto the top's M5 tracks,
+where the router can reach its north pins
+(``runs/011-partition-pins-off-track.rst``), and the partition's routing
+stage takes out the supply straps and vias that stand in its west and east
+pin bands (``runs/012-east-pin-band-straps.rst``).
+
+.. list-table:: Routed results
+   :header-rows: 1
+
+   * - level
+     - instances before fill
+     - utilization
+     - WNS at SS
+     - hold WNS at FF
+     - global route overflow
+     - router violations
+   * - partition
+     - 78,122
+     - 63.5%
+     - 14.8 ps
+     - 15.0 ps
+     - 3 gcell edges, all with free tracks
+     - 0
+   * - top
+     - 17,328
+     - 87.4% with the partitions
+     - 33.0 ps
+     - 10.2 ps
+     - 6 gcell edges, all with free tracks
+     - 0
+
+The slacks are the flow's, on extracted wires over both modes, on the
+netlists of 68,205 partition cells and 9,913 top cells. The sign-off
+command's timing and layout groups pass at both levels, with 22.1 ps of
+setup slack and 14.8 ps of hold in the partition and 47.0 ps and 11.7 ps at
+the top (``runs/014-signoff-groups.rst``). Its DRC, LVS, power and IR
+checks have not been run on these layouts yet. Slack that rests on the
+SRAM's typical-only model is an estimate.
+
+On 8 threads ``make layout`` took 6 minutes 12 seconds of wall time with
+the netlists in place, of which the two GDS merges took 93 seconds.
+
+.. list-table:: Wall time of each stage
+   :header-rows: 1
+
+   * - stage
+     - partition
+     - top
+   * - clock
+     - 35 s
+     - 63 s
+   * - route
+     - 31 s
+     - 18 s
+   * - eco
+     - 25 s
+     - 24 s
+   * - final
+     - 14 s
+     - 6 s
+   * - GDS
+     - 53 s
+     - 40 s

@@ -127,6 +127,69 @@ the utilization of the partition core or of the top's own rows.
      - 20 edges, 20 tracks
      - not routed
      - 1,565 um2, 14.8% of own rows
+   * - 009, slew aim 50 ps, ``func`` repair only
+     - partition, 66,405 cells
+     - final
+     - 12.8 ps
+     - 0
+     - 12.3 ps
+     - not recorded
+     - 0
+     - 63.9%
+   * - 011, extra M5 track pattern
+     - top, 9,916 cells
+     - final
+     - 26.2 ps
+     - 0
+     - 9.9 ps
+     - 13 edges, all with free tracks
+     - 0
+     - 87.2% with partitions
+   * - 011 and 013, extra M5 track patterns, ``reg_clk`` on its own tree
+     - top, 9,913 cells
+     - global route
+     - -5.9 ps
+     - -33.3 ps
+     - -337.3 ps
+     - 12 edges, all with free tracks
+     - no route, DRT-0073
+     - 87.4% with partitions
+   * - 012, straps in the east pin band
+     - partition, 68,205 cells
+     - detailed route
+     - 11.2 ps at global route
+     - 0
+     - 10.6 ps at global route
+     - not recorded
+     - 379
+     - 63.2%
+   * - 015, inverters allowed in repairs after the tree
+     - partition, 68,205 cells
+     - final
+     - 19.6 ps
+     - 0
+     - 15.1 ps
+     - not recorded
+     - 0
+     - not recorded
+   * - present flow, routed
+     - partition, 68,205 cells
+     - final
+     - 14.8 ps (sign-off 22.1 ps)
+     - 0
+     - 15.0 ps (sign-off 14.8 ps)
+     - 3 edges, all with free tracks
+     - 0
+     - 11,483 um2, 63.5%
+   * - present flow, routed
+     - top, 9,913 cells
+     - final
+     - 33.0 ps (sign-off 47.0 ps)
+     - 0
+     - 10.2 ps (sign-off 11.7 ps)
+     - 6 edges, all with free tracks
+     - 0
+     - 1,778 um2, 87.4% with partitions
 
 The present top misses only on paths from ``core_rst_n``. Its scan-mode
 bypass of the reset synchronizer makes a path from the west pin to registers
@@ -141,3 +204,10 @@ up to 680 um away, which the constraints bound to one cycle:
 The present partition misses on 13 registers in the Stokes tracker, the
 rotators' sums and one estimator stage, with 450 to 540 ps of logic and 65 to
 127 ps of wire in one cycle, before any timing repair.
+
+From run 009 on, the runs are routed. Their slacks are the flow's, on
+extracted wires, over ``func`` and ``shift`` at SS for setup and FF for
+hold, with the sign-off figure beside it where the sign-off groups were run
+(``014-signoff-groups.rst``). Overflow is that of the last global route
+before detailed routing, and the DRC count is the router's. Area is the
+standard-cell area before fill.

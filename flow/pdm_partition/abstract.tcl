@@ -5,24 +5,25 @@ set start [stage_clock]
 set stage [need_env PNR_ABSTRACT_STAGE]
 set corner [need_env PNR_CORNER]
 
+# Time the model without the clock port's driving cell, which the model
+# would otherwise count into every arc. The constraints leave it out when
+# timing_view is set.
+set ::timing_view 1
+set routed [expr {$stage ni {floorplan place}}]
+if {$routed} {
+  set ::clock_tree_built 1
+}
 read_libraries $corner
 read_db [need_file [file join $out_dir $stage.odb]]
+read_constraints
 
-# Time the model from the constraints without their driving cells. The
-# model would otherwise count the clock port's driver into every arc.
-set constraints [open [need_file [need_env PNR_SDC]]]
-set model_sdc [file join $out_dir model.sdc]
-set copy [open $model_sdc w]
-foreach line [split [read $constraints] \n] {
-  if {![regexp {^\s*set_driving_cell\M} $line]} {
-    puts $copy $line
-  }
+# Routed stages come with their extracted wires, earlier ones are estimated
+if {$routed} {
+  set_propagated_clock [all_clocks]
+  read_spef [need_file [file join $out_dir $stage.spef]]
+} else {
+  estimate_parasitics -placement
 }
-close $copy
-close $constraints
-read_sdc $model_sdc
-source [file join $platform_dir setRC.tcl]
-estimate_parasitics -placement
 
 write_timing_model -library_name ${design_name}_$corner -cell_name $design_name [file join $out_dir ${design_name}_$corner.lib]
 if {$corner eq "ss"} {

@@ -3,6 +3,7 @@
 source [file join [file dirname [info script]] .. lib common.tcl]
 source [file join $flow_dir lib pins.tcl]
 source [file join $flow_dir lib scan.tcl]
+source [file join $flow_dir lib stages.tcl]
 source [file join $flow_dir pdm_partition setup.tcl]
 set start [stage_clock]
 
@@ -26,8 +27,9 @@ repair_design
 set_case_analysis 0 [get_ports $case_ports]
 detailed_placement
 
-# repair setup on the placed wires
+# repair setup on the placed wires, with buffers alone on the scan paths
 estimate_parasitics -placement
+bar_inverters
 repair_timing -setup -setup_margin 5
 detailed_placement
 check_placement

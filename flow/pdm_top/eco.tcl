@@ -1,0 +1,57 @@
+# Top timing ECO on the routed design
+
+source [file join [file dirname [info script]] .. lib common.tcl]
+source [file join $flow_dir lib pins.tcl]
+source [file join $flow_dir lib scan.tcl]
+source [file join $flow_dir lib stages.tcl]
+source [file join $flow_dir pdm_top setup.tcl]
+set start [stage_clock]
+
+set clock_wire_layer M5
+restore_clocked_stage route {ss ff} $clock_wire_layer
+set_layer_rc -layer M8 -resistance $m8_resistance
+set_layer_rc -layer M9 -resistance $m9_resistance
+add_shift_mode {ss ff}
+set_routing_layers -signal $signal_layers -clock $clock_layers
+bar_inverters
+
+# Time the routed design on extracted wires
+set rules [file join $platform_dir rcx_patterns.rules]
+read_extracted_parasitics route $rules
+report_stage routed
+
+# Bring the register groups to the partitions' flops on the extracted
+# wires. The tree was balanced on estimates, which the routed trunk and the
+# end regions' trees beat by different amounts. A group that falls short
+# gets delay at its root, routed, then sized on the new wires.
+set partitions [block_clock_pins core_clk $partition_master]
+set partition_pins [lmap entry $partitions {lindex $entry 1}]
+set groups [register_groups core_clk $partitions]
+report_block_clocks routed $partition_pins $groups
+set eco_drc [file join $out_dir reports eco.drc.rpt]
+set delay_cell BUFx12f_ASAP7_75t_R
+set delay_step 25
+set delay_tolerance 10
+global_route -start_incremental
+set delays [delay_short_groups $groups $partition_pins $delay_cell $delay_step $delay_tolerance]
+detailed_placement
+global_route -end_incremental
+detailed_route -output_drc $eco_drc -verbose 0
+read_extracted_parasitics eco $rules
+if {[dict size $delays] > 0} {
+  global_route -start_incremental
+  size_group_delays $groups $partition_pins $delays
+  detailed_placement
+  global_route -end_incremental
+  detailed_route -output_drc $eco_drc -verbose 0
+  read_extracted_parasitics eco $rules
+}
+set_dont_touch [get_nets {*_delay*}]
+report_block_clocks eco $partition_pins $groups
+
+# Mend what the extracted wires still miss
+repair_routed_timing -setup_margin 0 -hold_margin 5 -extract_args [list -ext_model_file $rules]
+read_extracted_parasitics eco $rules
+report_stage eco
+save_stage eco
+report_time eco $start
