@@ -4,6 +4,7 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := ci
 
 PYTHON ?= python3
+PYTHON_EXE ?= python3
 SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 8
 
@@ -66,6 +67,11 @@ signoff: layout
 	$(SIGNOFF) run signoff/pdm_top.toml -j $(SIGNOFF_CORES)
 	$(MAKE) scan-sim SCAN_STAGE=final
 	$(MAKE) xprop-sim flat-timing level-report ir-sum
+
+# Picture of the routed top for the README, signal metals M2 to M5
+.PHONY: doc-picture
+doc-picture: gds-top
+	$(PYTHON_EXE) scripts/layout_picture.py --gds $(PNR_TOP)/final.gds --out doc/images/pdm_top.png --width 1400 --top-layer M5
 
 # Everything that a landing must pass
 .PHONY: ci

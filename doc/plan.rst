@@ -223,40 +223,53 @@ Size
 The cell counts below come from synthesis of the full-size RTL at the SS
 corner, with register names and polarity kept for the sign-off checks (about
 one inverter for each register, because the kit's flip-flops have only a QN
-output) and before scan insertion. Both values of ``LANES`` were synthesized.
+output) and before scan insertion. Both values of ``LANES`` were synthesized
+on the first complete RTL.
 
 .. list-table::
    :header-rows: 1
 
    * - level
-     - ``LANES = 1``
-     - ``LANES = 2``
+     - ``LANES = 1``, first RTL
+     - ``LANES = 2``, first RTL
+     - ``LANES = 2``, frozen RTL
      - planned
      - limit
    * - ``pdm_partition``
      - 39,116 cells, 8,579 flip-flops
      - 63,711 cells, 14,175 flip-flops
+     - 68,205 cells, 16,250 flip-flops
      - 52,000 (30,000 at one lane)
      - 104,000
    * - ``pdm_top``, own cells
      - 8,407 cells, 1,595 flip-flops
      - 9,937 cells, 1,592 flip-flops
+     - 9,913 cells, 1,595 flip-flops
      - 25,000
      - 50,000
 
 ``LANES = 2`` comes nearest the planned 52,000 cells per partition (11,700
 over, against 12,900 under at one lane), and only two lanes carry the twelve
 subcarriers that the throughput target asks for. ``LANES`` is therefore 2.
-The planned sizes are corrected to the synthesized ones: about 64,000 cells
-per partition, which is 22% over the first estimate, and about 10,000 own
-cells at the top, which holds little beyond the crossbar registers and the
-register block. The whole block is then about 392,000 cells.
+The planned sizes are corrected to the synthesized ones: about 68,000 cells
+per partition, 31% over the first estimate, and about 10,000 own cells at
+the top, which holds little beyond the crossbar registers and the register
+block. The whole block is about 420,000 cells.
 
-The partition's growth over the estimate lies in the lanes (about 19,500
+The partition's growth over the estimate lies in the lanes (about 20,000
 cells each, of which about 4,300 are the rotator's Booth multipliers and
-their pipeline) and in the registers that the fixed tracking loop and the
-CORDIC engines need. The netlist stays well inside the limit, and the
-outline is sized from it (see `Floorplan and power grid`_).
+their pipeline), in the registers that the fixed tracking loop and the
+CORDIC engines need, and in the pipeline stages that closing 714 ps at SS
+added (2,075 flip-flops between the first and the frozen RTL). The netlist
+stays well inside the limit, and the outline is sized from it (see
+`Floorplan and power grid`_).
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit ``ee56602`` ("Pipeline the partition's long
+paths without changing any result"). A later RTL change needs a reason from
+a report, a review or a failing test, and the same review as the plan.
 
 .. include:: tracker.rst
 
@@ -275,9 +288,9 @@ regions to the latency of the partitions' flip-flops (the trunk plus the
 partition's insertion delay from its timing view), so that registers on port
 paths stay within 30 ps of the mean and the hops between the end regions and
 partitions 0 and 5 see little skew. Adjacent partitions take their clocks
-from the trunk in the north margin with matched delay. The clock tree is
-built in the next stage of the flow and is not yet part of this plan's
-results.
+from the trunk in the north margin with matched delay. The trunk, the
+partition's tree and their figures are given at the end of `Floorplan and
+power grid`_.
 
 Power
 -----
