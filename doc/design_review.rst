@@ -82,7 +82,8 @@ test or run that covers it. Runs are those of the top-level testbench
      - Port budgets count from the mean clock arrival at the registers. The
        top's tree balances its end-region registers to the partitions' flop
        latency.
-     - sign-off timing of the top and the flat timing script (not yet run)
+     - flat timing across both levels (``make flat-timing``) and the
+       sign-off ``clocks`` group of the top (``runs/014-signoff-groups.rst``)
    * - R9
      - 385 pins at two-track spacing on M5 and M7 do not fit a 20 um east
        end region.
@@ -102,7 +103,8 @@ test or run that covers it. Runs are those of the top-level testbench
      - none as stated
      - Sign-off counts each hardened partition at the power of its own run,
        SRAMs included, and the bumps are given as pad-shaped sources.
-     - sign-off ``ir`` of the top (not yet run)
+     - sign-off ``ir`` of the top and ``make ir-sum`` (not yet run: the
+       top's whole sign-off run is open)
    * - S1
      - The commit bit travelled beside the block start of the input stream
        and reached the output crossbar about 77 cycles before the first

@@ -8,24 +8,75 @@ fourth-power estimation, and hands one symbol per subcarrier per cycle to the
 demapper. It runs at 1.4 GHz on ASAP7 as a top level, `pdm_top`, and six
 copies of one hardened partition, `pdm_partition`, in a single row.
 
-![Placed top level: six partitions in a row between the west and east end regions](doc/images/pdm_top_place.png)
+![Routed top level, metals M2 to M5: six partitions in a row between the west and east end regions, each with its two SRAMs at the south edge](doc/images/pdm_top.png)
 
-The block is **not signed off**. The RTL, the testbench and the layout flow run
-at full size through placement at both levels. Clock trees, routing, GDS and the
-sign-off runs are the next stage (see [Status](#status)).
+The block is **not signed off**. Both levels are built at full size from the
+RTL to GDS, routed with no router violation and timed with margin at every
+corner, but no whole sign-off run has passed at either level yet (see
+[Status](#status)). The open items are listed in `signoff/pending`.
 
 ## Targets and results
 
-Every figure comes from commit `FIGURES_COMMIT` and the run named beside it.
-Placed timing is read at SS (0.63 V, 100 C) with ideal clocks, 5% derates and
-21 ps setup uncertainty, before the clock tree. Figures that involve the SRAM
-rest on its typical-only model and are estimates.
+Each figure names the run that made it, and the runs name their commits
+below the table. Timing is read with the 5% derate and the uncertainties of
+the specification. Figures that involve the SRAM rest on its typical-only
+timing model and are estimates.
 
-TARGETS_TABLE
+| target | specification | `pdm_partition` | `pdm_top` | source |
+|---|---|---|---|---|
+| setup at SS, 0.63 V, 100 C, 5% OCV, 21 ps | met at 714 ps | +14.8 ps | +30.7 ps | flow, final stage (A) |
+| hold at FF, 5% OCV, 8 ps | met | +12.4 ps | +11.1 ps | flow, final stage (A) |
+| flat timing of both levels together, both modes, SS, FF and TT | met | setup +7.4 ps, hold +9.7 ps | (same run) | `make flat-timing` (B) |
+| router violations | 0 | 0 | 0 | flow, final stage (A) |
+| throughput | 12 symbols per cycle | 12.000 | 12.000 | testbench run `workload` (C) |
+| cells (estimate 52,000 and 25,000) | at most 104,000 and 50,000 | 68,205 | 9,913 own | synthesis (C) |
+| off-list instances | 0 | 0 | 0 | cell report, synthesis and final (A) |
+| SLVT share of instances | at most 28% | 13.8% | 2.5% | cell report, synthesis (C) |
+| partition utilization | 62% | 62.1% placed | | floorplan check (A) |
+| outline | 4:1, east-west | 109.566 x 176.040 um | 734.400 x 183.600 um, 4.0000:1 | floorplan check (A) |
+| channels between partitions | at most 10 um | | 5.40 um | floorplan check (A) |
+| end regions | at least 25 um | | 25.002 um each | floorplan check (A) |
+| port registers off the mean clock arrival | at most 30 ps | 10.8 ps | 20.6 ps | sign-off `clocks` (D) |
+| clock-pin slew at TT | at most 60 ps | 48.0 ps | 31.0 ps | sign-off `clocks` (D) |
+| tracking loop | at most 13 cycles to the updated normal | 11 edges from the west pins | | `rtl/pdm_pkg.sv`, tracker unit test |
+| static IR drop | 0.8% partition, 2.2% top, 3% in all | SIGNOFF_IR | not run | sign-off `ir` (E) |
+| DRC, LVS | no error beyond a stock block's | SIGNOFF_DECKS | not run | sign-off `drc`, `lvs` (E) |
+| mutants | 26 of 30, 14 of 20 | 29 of 30, 17 of 20 | 30 of 30, 19 of 20 | sign-off `mutants` (C) |
+| coverage | 90% of lines and branches | passed | 99.6% lines, 96.8% branches | sign-off `coverage` (C) |
+
+Runs: (A) `make layout` on commit `5c57e00` (RTL `ee56602`); (B) flat
+timing on the layout of the same RTL one flow revision earlier (commit
+`313cd99`, record in `tools/README.rst`); (C) synthesis and the testbench on
+RTL `ee56602`; (D) the sign-off command's timing groups on the routed layout
+of run 014 (`runs/014-signoff-groups.rst`); (E) SIGNOFF_RUN.
 
 ## Status
 
-STATUS_TEXT
+Closed:
+
+- specification, interface, review table, bit-exact reference model and
+  studies (`doc/`, `model/`);
+- full RTL at `LANES = 2`, frozen at commit `ee56602` (`doc/plan.rst`);
+- self-checking testbench, twelve runs, passing on the RTL, with coverage and
+  mutants above their bars at both levels;
+- constraints of both levels in both modes, approved cell list, synthesis and
+  equivalence of the synthesized, placed and final netlists against the RTL;
+- layout flow of both levels from floorplan to GDS, with scan chains stitched
+  by location, clock trees, routing and an ECO stage;
+- the project's own checks: scan shift simulation through every chain at the
+  top with a capture between two loads, four-state check after reset, flat
+  timing across the hierarchy, cell-list and Vt report and level reports.
+
+Open:
+
+- a whole sign-off run at each level (`make signoff`): PENDING_SUMMARY;
+- the IR-drop sum over both levels (`make ir-sum`), which waits for the top's
+  whole run;
+- hand-off views beyond GDS, netlists, LEF and Liberty (SPEF and SDC are
+  written by the flow but not yet collected into a release folder).
+
+`make signoff` rebuilds every level from a clean checkout to GDS and runs the
+sign-off command and the project's own checks. It runs outside CI.
 
 ## Using the repository
 
@@ -35,22 +86,26 @@ The test command is
 
 which `.ci/run` calls after installing what it needs. It runs the unit tests,
 the model checks, the sign-off command's source checks (`lock`, `design`,
-`bench`, `mutants`), synthesis, the cell-list report, the layout flow of both
-levels through placement, the floorplan and scan check, the sign-off
-command's early checks on both placed layouts and the equivalence proof of
-both placed netlists against the RTL. `build/` is a link to a folder of your
+`bench`, `coverage`, `mutants`), the four-state check, synthesis, the
+cell-list report, the layout flow of both levels to GDS, the floorplan and
+scan check, the scan shift simulation, the sign-off command's early checks on
+both placed layouts, the equivalence proof of both final netlists against
+the RTL and the sign-off command's routing, grid, macro and timing groups on
+both routed levels. `build/` is a link to a folder of your
 choice (for example under /var/cache); every stage reruns only when the
 content of its inputs changes.
 
 | target | result |
 |---|---|
 | `make unit` | unit tests of the tracker, the lane and the top-level smoke test |
-| `make bench` | the top-level testbench, nine runs |
+| `make bench` | the top-level testbench, twelve runs |
 | `make synth-partition synth-top` | netlists in `build/syn/LEVEL/` |
-| `make pnr` | placed layouts, partition views and pictures in `build/pnr/LEVEL/` |
+| `make layout` | both levels from the netlists to GDS, with the partition's views, in `build/pnr/LEVEL/` |
 | `make check-floorplan` | floorplan and scan check of both placed levels |
 | `make signoff-function signoff-early` | sign-off command, source and early checks |
-| `make eq-placed` | equivalence of both placed netlists against the RTL |
+| `make eq-final` | equivalence of both final netlists against the RTL |
+| `make scan-sim xprop-sim flat-timing level-report ir-sum` | the project's own checks |
+| `make signoff` | the whole sign-off of both levels and the project's own checks |
 
 The project needs the machine's sign-off command `signoff`, and the synthesis,
 layout, simulation and equivalence tools named in [tools/README.rst](tools/README.rst),
