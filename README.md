@@ -12,8 +12,9 @@ copies of one hardened partition, `pdm_partition`, in a single row.
 
 The block is **not signed off**. Both levels are built at full size from the
 RTL to GDS, routed with no router violation and timed with margin at every
-corner, but no whole sign-off run has passed at either level yet (see
-[Status](#status)). The open items are listed in `signoff/pending`.
+corner. The partition is signed off (SIGNOFF PASS on its whole run); the
+top's whole sign-off run has not been made yet (see [Status](#status)). The
+open items are listed in `signoff/pending`.
 
 ## Targets and results
 
@@ -36,19 +37,21 @@ timing model and are estimates.
 | outline | 4:1, east-west | 109.566 x 176.040 um | 734.400 x 183.600 um, 4.0000:1 | floorplan check (A) |
 | channels between partitions | at most 10 um | | 5.40 um | floorplan check (A) |
 | end regions | at least 25 um | | 25.002 um each | floorplan check (A) |
-| port registers off the mean clock arrival | at most 30 ps | 10.8 ps | 20.6 ps | sign-off `clocks` (D) |
-| clock-pin slew at TT | at most 60 ps | 48.0 ps | 31.0 ps | sign-off `clocks` (D) |
+| port registers off the mean clock arrival | at most 30 ps | 15.4 ps (E) | 20.6 ps (D) | sign-off `clocks` |
+| clock-pin slew at TT | at most 60 ps | 48.2 ps (E) | 31.0 ps (D) | sign-off `clocks` |
 | tracking loop | at most 13 cycles to the updated normal | 11 edges from the west pins | | `rtl/pdm_pkg.sv`, tracker unit test |
-| static IR drop | 0.8% partition, 2.2% top, 3% in all | SIGNOFF_IR | not run | sign-off `ir` (E) |
-| DRC, LVS | no error beyond a stock block's | SIGNOFF_DECKS | not run | sign-off `drc`, `lvs` (E) |
+| static IR drop, SRAMs at 3 mW | 0.8% partition, 2.2% top, 3% in all | 0.77% (5.4 mV at 62.5 mW) | not run | sign-off `ir` (E) |
+| DRC, LVS | no error beyond a stock block's | pass | not run | sign-off `drc`, `lvs` (E) |
+| whole sign-off run | SIGNOFF PASS | SIGNOFF PASS, 28 checks | not run | sign-off (E) |
 | mutants | 26 of 30, 14 of 20 | 29 of 30, 17 of 20 | 30 of 30, 19 of 20 | sign-off `mutants` (C) |
-| coverage | 90% of lines and branches | passed | 99.6% lines, 96.8% branches | sign-off `coverage` (C) |
+| coverage | 90% of lines and branches | 99.8% lines, 95.9% branches (E) | 99.6% lines, 96.8% branches (C) | sign-off `coverage` |
 
 Runs: (A) `make layout` on commit `5c57e00` (RTL `ee56602`); (B) flat
 timing on the layout of the same RTL one flow revision earlier (commit
 `313cd99`, record in `tools/README.rst`); (C) synthesis and the testbench on
 RTL `ee56602`; (D) the sign-off command's timing groups on the routed layout
-of run 014 (`runs/014-signoff-groups.rst`); (E) SIGNOFF_RUN.
+of run 014 (`runs/014-signoff-groups.rst`); (E) the whole sign-off run of `pdm_partition` on the layout of (A), with
+`--record` (`runs/signoff.csv`).
 
 ## Status
 
@@ -69,7 +72,8 @@ Closed:
 
 Open:
 
-- a whole sign-off run at each level (`make signoff`): PENDING_SUMMARY;
+- the top's whole sign-off run (`make signoff`), and with it the top's
+  `levels`, `ir`, `drc` and `lvs` checks; the partition's whole run passes;
 - the IR-drop sum over both levels (`make ir-sum`), which waits for the top's
   whole run;
 - hand-off views beyond GDS, netlists, LEF and Liberty (SPEF and SDC are
