@@ -191,9 +191,9 @@ the utilization of the partition core or of the top's own rows.
      - 0
      - 1,778 um2, 87.4% with partitions
 
-The present top misses only on paths from ``core_rst_n``. Its scan-mode
-bypass of the reset synchronizer makes a path from the west pin to registers
-up to 680 um away, which the constraints bound to one cycle:
+Until runs 006 and 007 the top missed only on paths from ``core_rst_n``. Its
+scan-mode bypass of the reset synchronizer made a path from the west pin to registers
+up to 680 um away, which the constraints bind to one cycle:
 
 .. code-block:: text
 
@@ -201,7 +201,8 @@ up to 680 um away, which the constraints bound to one cycle:
    u_reg_block.state      core_rst_n      -108.5  212.4  398.2   168.5  104.05    591.75
    u_out_xbar.map_lo      core_rst_n      -29.3   111.3  410.5   183.4  674.75    682.64
 
-The present partition misses on 13 registers in the Stokes tracker, the
+Until the RTL was pipelined (commit ``ee56602``) the partition missed on 13
+registers in the Stokes tracker, the
 rotators' sums and one estimator stage, with 450 to 540 ps of logic and 65 to
 127 ps of wire in one cycle, before any timing repair.
 
