@@ -26,7 +26,7 @@ timing model and are estimates.
 | target | specification | `pdm_partition` | `pdm_top` | source |
 |---|---|---|---|---|
 | setup at SS, 0.63 V, 100 C, 5% OCV, 21 ps | met at 714 ps | +14.8 ps | +30.7 ps | flow, final stage (A) |
-| hold at FF, 5% OCV, 8 ps | met | +12.4 ps | +11.1 ps | flow, final stage (A) |
+| hold at FF, 5% OCV, 8 ps | met | +12.4 ps (sign-off +12.0 ps) | +11.1 ps (sign-off -1.1 ps in `shift`, one endpoint) | flow, final stage (A), sign-off `slack` (E, CI) |
 | flat timing of both levels together, both modes, SS, FF and TT | met | setup +7.4 ps, hold +9.7 ps | (same run) | `make flat-timing` (B) |
 | router violations | 0 | 0 | 0 | flow, final stage (A) |
 | throughput | 12 symbols per cycle | 12.000 | 12.000 | testbench run `workload` (C) |
@@ -74,6 +74,10 @@ Open:
 
 - the top's whole sign-off run (`make signoff`), and with it the top's
   `levels`, `ir`, `drc` and `lvs` checks; the partition's whole run passes;
+- the top's hold in `shift` at FF, which the sign-off command reads as
+  -1.1 ps on one endpoint (`scan_en` to the north-margin reset register
+  `part_rst_n[0]`), against +11.1 ps by the flow's own extraction; listed in
+  `signoff/pending`, to be closed by an ECO delay on that pin;
 - the IR-drop sum over both levels (`make ir-sum`), which waits for the top's
   whole run;
 - hand-off views beyond GDS, netlists, LEF and Liberty (SPEF and SDC are
