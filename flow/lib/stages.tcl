@@ -109,10 +109,40 @@ proc report_tree {stage} {
   close $file
 }
 
+# The technology LEF gives the cut layers no resistance, so that extraction
+# would take every via as a short. Give each cut layer the kit's via
+# resistance from its RC settings, which state it in kilohms; the database
+# holds ohms. The sign-off extraction counts the same resistances, and
+# without them the top's long clock branches read up to 11 ps faster at FF
+# than at sign-off.
+proc set_cut_resistances {} {
+  set path [need_file [file join $::platform_dir setRC.tcl]]
+  set file [open $path]
+  set tech [ord::get_db_tech]
+  set count 0
+  foreach line [split [read $file] \n] {
+    if {![regexp {^\s*set_layer_rc\s+-via\s+(\S+)\s+-resistance\s+(\S+)} $line -> name value]} {
+      continue
+    }
+    set layer [$tech findLayer $name]
+    if {$layer eq "NULL" || $layer eq ""} {
+      error "flow: $path names cut layer $name, which the technology lacks"
+    }
+    $layer setResistance [expr {$value * 1000.0}]
+    incr count
+  }
+  close $file
+  if {$count == 0} {
+    error "flow: no via resistance in $path"
+  }
+  puts "flow: $count cut layers take the kit's via resistance"
+}
+
 # Extract the routed wires and hand them to every scene. The file goes to
 # the stage's SPEF, which the timer reads once for each scene.
 proc read_extracted_parasitics {stage rules} {
   set spef [file join $::out_dir $stage.spef]
+  set_cut_resistances
   extract_parasitics -ext_model_file $rules
   write_spef $spef
   foreach scene [sta::scenes] {
