@@ -49,8 +49,13 @@ if {[dict size $delays] > 0} {
 set_dont_touch [get_nets {*_delay*}]
 report_block_clocks eco $partition_pins $groups
 
-# Mend what the extracted wires still miss
-repair_routed_timing -setup_margin 0 -hold_margin 5 -extract_args [list -ext_model_file $rules]
+# Mend what the extracted wires still miss. Hold aims for 20 ps: at FF the
+# sign-off timing read the top's port paths 11 to 16 ps worse than this
+# stage does. Sign-off takes each corner's own register nearest the mean
+# clock arrival as the ports' reference, where this session takes one
+# register for both corners (2.5 ps here), and its extraction reads the
+# west branch of the trunk 11 ps later at FF.
+repair_routed_timing -setup_margin 0 -hold_margin 20 -extract_args [list -ext_model_file $rules]
 read_extracted_parasitics eco $rules
 report_stage eco
 save_stage eco
