@@ -25,7 +25,13 @@ set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports scan_mode]
 
 # board drivers and loads
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+
+# The timing views are written with timing_view set, because write_timing_model would
+# count the clock pins' drivers into every arc of the view.
+if {![info exists ::timing_view] || !$::timing_view} {
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports {core_clk reg_clk}]
+}
 set_load 4 [all_outputs]
 set_load 10 [get_ports {csr_ack csr_rdata*}]
 
