@@ -86,15 +86,28 @@ $(PNR_PART)/pdm_partition.lef: $(PNR_PART)/abstract.digest
 $(PNR_TOP)/floorplan.odb: $(PNR_TOP)/floorplan.digest
 	$(call pnr_stage,pdm_top,floorplan)
 
+# The top's own abstract and timing views for the chip, one session a corner
+PNR_IN_pdm_top/abstract = $(PNR_TOP)/final.digest flow/pdm_top/abstract.tcl
+$(PNR_TOP)/abstract.digest: | $(PNR_TOP)/final.odb
+$(PNR_TOP)/pdm_top.lef: $(PNR_TOP)/abstract.digest
+	@echo "layout: pdm_top abstract from final"
+	@rm -f $@
+	@set -e; for corner in $(PNR_CORNERS); do \
+	  $(pnr_env_pdm_top) PNR_CORNER=$$corner \
+	    laypnr -exit -no_splash -threads $(PNR_THREADS) -log $(PNR_TOP)/abstract_$$corner.log \
+	    flow/pdm_top/abstract.tcl; \
+	done
+
 $(PNR_TOP)/place.odb: $(PNR_TOP)/place.digest
 	$(call pnr_stage,pdm_top,place)
 
-.PHONY: floorplan-partition place-partition abstract-partition floorplan-top place-top
+.PHONY: floorplan-partition place-partition abstract-partition floorplan-top place-top abstract-top
 floorplan-partition: $(PNR_PART)/floorplan.odb
 place-partition: $(PNR_PART)/place.odb
 abstract-partition: $(PNR_PART)/pdm_partition.lef
 floorplan-top: $(PNR_TOP)/floorplan.odb
 place-top: $(PNR_TOP)/place.odb
+abstract-top: $(PNR_TOP)/pdm_top.lef
 
 # Floorplan and scan targets of both placed levels
 .PHONY: check-floorplan
