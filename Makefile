@@ -68,6 +68,32 @@ signoff: layout
 	$(MAKE) scan-sim SCAN_STAGE=final
 	$(MAKE) xprop-sim flat-timing level-report ir-sum
 
+# Hand-off views of both levels for the chip's integration: GDS, LEF,
+# Liberty at each corner, final netlist, extracted SPEF, the constraints of
+# each mode and the cell-list and Vt report of the final layout
+HANDOFF_DIR ?= build/handoff
+HANDOFF_CORNERS ?= ss tt ff
+.PHONY: handoff
+handoff: layout abstract-top
+	rm -rf $(HANDOFF_DIR)
+	@set -e; for level in pdm_partition pdm_top; do \
+	  out=$(HANDOFF_DIR)/$$level; src=$(PNR_DIR)/$$level; mkdir -p $$out; \
+	  cp $$src/final.gds $$out/$$level.gds; \
+	  cp $$src/$$level.lef $$out/$$level.lef; \
+	  for corner in $(HANDOFF_CORNERS); do cp $$src/$${level}_$$corner.lib $$out/; done; \
+	  cp $$src/final.v $$out/$$level.v; \
+	  cp $$src/final.spef $$out/$$level.spef; \
+	  cp constraints/$${level}_func.sdc constraints/$${level}_shift.sdc $$out/; \
+	done
+	$(MAKE) cellrpt-partition NETLIST=$(PNR_PART)/final.def CELLRPT_OUT=$(HANDOFF_DIR)/pdm_partition/cells.rpt
+	$(MAKE) cellrpt-top NETLIST=$(PNR_TOP)/final.def CELLRPT_OUT=$(HANDOFF_DIR)/pdm_top/cells.rpt
+	{ echo "Shakuhachi-PDM hand-off views, commit $$(git rev-parse --short HEAD)$$(git diff --quiet HEAD || echo ' with uncommitted changes')"; \
+	  echo "The SRAM fakeram7_128x64 is the kit's: its LEF and Liberty are not copied here."; \
+	  echo "The constraints source the sign-off command's port budget procedures (sdc.tcl)."; \
+	  echo; cd $(HANDOFF_DIR) && find . -type f ! -name 'MANIFEST*' | sort | xargs sha256sum; } > $(HANDOFF_DIR)/MANIFEST.new
+	mv $(HANDOFF_DIR)/MANIFEST.new $(HANDOFF_DIR)/MANIFEST
+	@echo "handoff: $$(grep -c '  ./' $(HANDOFF_DIR)/MANIFEST) files in $(HANDOFF_DIR)"
+
 # Picture of the routed top for the README, signal metals M2 to M5
 .PHONY: doc-picture
 doc-picture: gds-top
