@@ -32,12 +32,25 @@ set eco_drc [file join $out_dir reports eco.drc.rpt]
 set delay_cell BUFx12f_ASAP7_75t_R
 set delay_step 25
 set delay_tolerance 10
-global_route -start_incremental
-set delays [delay_short_groups $groups $partition_pins $delay_cell $delay_step $delay_tolerance]
-detailed_placement
-global_route -end_incremental
-detailed_route -output_drc $eco_drc -verbose 0
-read_extracted_parasitics eco $rules
+# A delay buffer gives less than a step on the routed wires, so the groups
+# are measured again after each round, and a group still short gets more.
+set delays [dict create]
+for {set round 1} {$round <= 3} {incr round} {
+  global_route -start_incremental
+  set added [delay_short_groups $groups $partition_pins $delay_cell $delay_step $delay_tolerance]
+  dict for {group buffers} $added {
+    foreach buffer $buffers {
+      dict lappend delays $group $buffer
+    }
+  }
+  detailed_placement
+  global_route -end_incremental
+  detailed_route -output_drc $eco_drc -verbose 0
+  read_extracted_parasitics eco $rules
+  if {[dict size $added] == 0} {
+    break
+  }
+}
 if {[dict size $delays] > 0} {
   global_route -start_incremental
   size_group_delays $groups $partition_pins $delays
