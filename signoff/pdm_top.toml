@@ -28,10 +28,10 @@ gds = "build/pnr/pdm_partition/final.gds"
 lib = { slow = "build/pnr/pdm_partition/pdm_partition_ss.lib", typical = "build/pnr/pdm_partition/pdm_partition_tt.lib", fast = "build/pnr/pdm_partition/pdm_partition_ff.lib" }
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "u_part_0/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops of the end regions are swapped in after the floorplan and stitched into the partitions' chains by location"
+reason = "scan flops of the end regions are swapped in after the floorplan and stitched into the partitions' chains by location, so the first partition's scan inputs come from the west end region's last scan flops instead of the scan_in pins; the partition reads scan_in only through its flops' SI pins, which its own equivalence shows unread while scan_en is 0, so with scan_en held at 0 those inputs are compared held as well"
 
 # scan lockups between the clock domains of the west end region
 [[allow]]
