@@ -366,43 +366,53 @@ tap is then sized so that the six clock pins meet at both corners, and each
 group is delayed at its feed until its mean latency meets the mean latency
 of the partitions' flops, which is the pin's arrival plus the midpoint of
 the clock tree paths in the partition's timing view. The ECO stage measures
-the groups again on extracted wires and adds a sized buffer at the root of
-a group that falls more than 10 ps short. ``reg_clk`` is delayed at its port
+the groups again on extracted wires and adds buffers at the root of a group
+that falls more than 10 ps short, then routes, extracts and measures again,
+for up to three rounds, and sizes the first buffer of each group for the
+nearest match at SS and FF (``runs/017-top-signoff.rst``). ``reg_clk`` is delayed at its port
 to about the same latency, because both clocks run in phase in ``shift``.
 ``runs/010-top-clock-trunk.rst`` gives the derivation.
 
-.. list-table:: Mean clock latency on the final top, extracted
+.. list-table:: Mean clock latency on the final top, extracted (commit ``e4af5f4``)
    :header-rows: 1
 
    * - sinks
      - SS
      - FF
    * - flops of partitions 0 to 5
-     - 523.0 to 531.7 ps
-     - 324.9 to 336.6 ps
+     - 572.3 to 581.0 ps
+     - 352.8 to 365.0 ps
    * - west end registers
-     - 528.4 ps
-     - 330.1 ps
+     - 585.5 ps
+     - 350.3 ps
    * - east end registers
-     - 530.1 ps
-     - 322.2 ps
+     - 587.4 ps
+     - 346.7 ps
    * - ``reg_clk`` registers
-     - 592.9 ps
-     - 317.9 ps
+     - 654.5 ps
+     - 350.4 ps
 
 Partitions route signals on M2 to M6 with pin access on M1, and the top on
 M2 to M7, with the clock nets above the leaves on M4 and higher. Each level
 is routed globally, repaired on the global routes and routed in detail. The ECO stage
-extracts the routed wires with the platform's rules and repairs what they
-still miss. The final stage fills every row with decaps and fillers, checks
+extracts the routed wires with the platform's rules, with the kit's via
+resistances on the cut layers, and repairs what they still miss. The
+partition's ECO aims for 10 ps of hold; the top's aims for 20 ps of setup
+and hold, because at FF the sign-off timing read the top's port paths 11 to
+16 ps worse than the flow does, and flat timing, which counts the
+partitions' flops into the ports' reference, read its demapper outputs up
+to 14 ps worse (``runs/017-top-signoff.rst``). The final stage fills every row with decaps and fillers, checks
 the routes, the wiring and antennas, and writes ``final.odb``, ``final.def``
 and ``final.v`` before any extraction, then ``final.sdc`` and
 ``final.spef``. ``scripts/merge_gds.py`` streams each final DEF with the
 platform's KLayout layer map and the kit's cell GDS into ``final.gds``,
 draws the level's pin shapes as metal as well, keeps the SRAM as a black
 box and, at the top, takes the partition's GDS as its cell. The
-partition's abstract LEF and its timing views at SS, TT and FF come from
-its final stage, one session a corner.
+abstract LEF and the timing views at SS, TT and FF of each level come from
+its final stage, one session a corner, with the clock ports' driving cells
+left out (``make abstract-partition abstract-top``). ``make handoff``
+collects each level's GDS, LEF, Liberty views, final netlist, SPEF,
+constraints and cell report into ``build/handoff``.
 
 Two stages work around the floorplan until it changes. The top's clock
 stage moves each partition by less than 0.048 um onto the top's M5 tracks,
@@ -422,27 +432,28 @@ pin bands (``runs/012-east-pin-band-straps.rst``).
      - global route overflow
      - router violations
    * - partition
-     - 78,122
-     - 63.5%
+     - 78,521
+     - 63.8%
      - 14.8 ps
-     - 15.0 ps
-     - 3 gcell edges, all with free tracks
+     - 12.4 ps
+     - none
      - 0
    * - top
-     - 17,328
+     - 17,810
      - 87.4% with the partitions
-     - 33.0 ps
-     - 10.2 ps
-     - 6 gcell edges, all with free tracks
+     - 20.4 ps
+     - 16.7 ps
+     - 4 gcell edges, one track each, in the east end region; routed clean
      - 0
 
 The slacks are the flow's, on extracted wires over both modes, on the
-netlists of 68,205 partition cells and 9,913 top cells. The sign-off
-command's timing and layout groups pass at both levels, with 22.1 ps of
-setup slack and 14.8 ps of hold in the partition and 47.0 ps and 11.7 ps at
-the top (``runs/014-signoff-groups.rst``). Its DRC, LVS, power and IR
-checks have not been run on these layouts yet. Slack that rests on the
-SRAM's typical-only model is an estimate.
+netlists of 68,205 partition cells and 9,913 top cells, from ``make layout``
+at commit ``e4af5f4``. The sign-off command's whole runs on these layouts
+are in ``runs/016-partition-signoff.rst`` and ``runs/017-top-signoff.rst``.
+Slack that rests on the SRAM's typical-only model is an estimate. The
+partition's final utilization, 63.8%, is 0.3 points above the band that the
+level report allows around the specification's 62%, and is listed in
+``signoff/pending``; placed, it is 62.1%.
 
 On 8 threads ``make layout`` took 6 minutes 12 seconds of wall time with
 the netlists in place, of which the two GDS merges took 93 seconds.

@@ -44,5 +44,10 @@ figures.
      - 99.8% of lines, 95.9% of branches
 
 The IR drop leaves 0.03 points of the partition's share. The run took 44
-minutes with 4 cores while CI ran beside it. The top's whole run is still to
-be made.
+minutes with 4 cores while CI ran beside it.
+
+The run was repeated, again with ``--record``, on a layout rebuilt from a
+cleared build folder at commit ``e4af5f4``, which gave the same partition
+GDS. It passed with the same figures in 66 minutes on 6 cores, and the
+top's whole run then read it for its levels check
+(``017-top-signoff.rst``).

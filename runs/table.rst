@@ -172,24 +172,51 @@ the utilization of the partition core or of the top's own rows.
      - not recorded
      - 0
      - not recorded
-   * - present flow, routed
+   * - 017, top hold repaired to 5 ps
+     - top, 9,913 cells
+     - final
+     - 30.7 ps
+     - 0
+     - 11.1 ps (sign-off -1.1 ps in ``shift``)
+     - not recorded
+     - 0
+     - not recorded
+   * - 017, top hold repaired to 20 ps
+     - top, 9,913 cells
+     - final
+     - 27.5 ps (sign-off 36.2 ps)
+     - 0
+     - 17.5 ps (sign-off 6.2 ps)
+     - not recorded
+     - 0
+     - not recorded
+   * - 017, groups measured after each round
+     - top, 9,913 cells
+     - final
+     - 2.5 ps (sign-off 14.5 ps, flat -11.7 ps)
+     - 0
+     - 16.7 ps (sign-off 13.1 ps)
+     - 4 edges, one track each
+     - 0
+     - 87.4% with partitions
+   * - present flow (commit ``e4af5f4``), routed
      - partition, 68,205 cells
      - final
      - 14.8 ps (sign-off 22.1 ps)
      - 0
-     - 15.0 ps (sign-off 14.8 ps)
-     - 3 edges, all with free tracks
+     - 12.4 ps (sign-off 12.0 ps)
+     - none
      - 0
-     - 11,483 um2, 63.5%
-   * - present flow, routed
+     - 11,470 um2, 63.8%
+   * - present flow (commit ``e4af5f4``), routed
      - top, 9,913 cells
      - final
-     - 33.0 ps (sign-off 47.0 ps)
+     - 20.4 ps (sign-off 26.5 ps, flat 14.8 ps)
      - 0
-     - 10.2 ps (sign-off 11.7 ps)
-     - 6 edges, all with free tracks
+     - 16.7 ps (sign-off 13.0 ps, flat 12.4 ps)
+     - 4 edges, one track each
      - 0
-     - 1,778 um2, 87.4% with partitions
+     - 1,719 um2, 87.4% with partitions
 
 Until runs 006 and 007 the top missed only on paths from ``core_rst_n``. Its
 scan-mode bypass of the reset synchronizer made a path from the west pin to registers
@@ -208,7 +235,9 @@ rotators' sums and one estimator stage, with 450 to 540 ps of logic and 65 to
 
 From run 009 on, the runs are routed. Their slacks are the flow's, on
 extracted wires, over ``func`` and ``shift`` at SS for setup and FF for
-hold, with the sign-off figure beside it where the sign-off groups were run
-(``014-signoff-groups.rst``). Overflow is that of the last global route
-before detailed routing, and the DRC count is the router's. Area is the
-standard-cell area before fill.
+hold, with the sign-off figure beside it where the sign-off groups or whole
+runs were made (``014-signoff-groups.rst``, ``016-partition-signoff.rst``,
+``017-top-signoff.rst``), and the flat timing figure where it was run.
+Overflow is that of the last global route before detailed routing, and the
+DRC count is the router's. Area is the standard-cell area before fill, as
+the sign-off command's placement check reads it.

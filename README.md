@@ -10,11 +10,13 @@ copies of one hardened partition, `pdm_partition`, in a single row.
 
 ![Routed top level, metals M2 to M5: six partitions in a row between the west and east end regions, each with its two SRAMs at the south edge](doc/images/pdm_top.png)
 
-The block is **not signed off**. Both levels are built at full size from the
-RTL to GDS, routed with no router violation and timed with margin at every
-corner. The partition is signed off (SIGNOFF PASS on its whole run); the
-top's whole sign-off run has not been made yet (see [Status](#status)). The
-open items are listed in `signoff/pending`.
+Both levels pass the sign-off command's whole run: **SIGNOFF PASS** for
+`pdm_partition` (28 checks) and for `pdm_top` (29 checks, with the levels
+check), on the layout of commit `e4af5f4`. The design is **not yet signed
+off**, because one of the project's own checks fails: the level report
+holds the partition's final utilization, 63.82%, to a band of 60.5 to 63.5%
+around the specification's 62% (62.1% placed). That miss is listed in
+`signoff/pending`; see [Status](#status).
 
 ## Targets and results
 
@@ -25,33 +27,35 @@ timing model and are estimates.
 
 | target | specification | `pdm_partition` | `pdm_top` | source |
 |---|---|---|---|---|
-| setup at SS, 0.63 V, 100 C, 5% OCV, 21 ps | met at 714 ps | +14.8 ps | +30.7 ps | flow, final stage (A) |
-| hold at FF, 5% OCV, 8 ps | met | +12.4 ps (sign-off +12.0 ps) | +11.1 ps (sign-off -1.1 ps in `shift`, one endpoint) | flow, final stage (A), sign-off `slack` (E, CI) |
-| flat timing of both levels together, both modes, SS, FF and TT | met | setup +7.4 ps, hold +9.7 ps | (same run) | `make flat-timing` (B) |
+| setup at SS, 0.63 V, 100 C, 5% OCV, 21 ps | met at 714 ps | +14.8 ps (sign-off +22.1 ps) | +20.4 ps (sign-off +26.5 ps) | flow, final stage (A); sign-off (E, F) |
+| hold at FF, 5% OCV, 8 ps | met | +12.4 ps (sign-off +12.0 ps) | +16.7 ps (sign-off +13.0 ps) | flow, final stage (A); sign-off (E, F) |
+| flat timing of both levels together, both modes, SS, FF and TT | met | setup +14.8 ps, hold +12.4 ps | (same run) | `make flat-timing` (A) |
 | router violations | 0 | 0 | 0 | flow, final stage (A) |
 | throughput | 12 symbols per cycle | 12.000 | 12.000 | testbench run `workload` (C) |
-| cells (estimate 52,000 and 25,000) | at most 104,000 and 50,000 | 68,205 | 9,913 own | synthesis (C) |
+| cells (estimate 52,000 and 25,000) | at most 104,000 and 50,000 | 68,205 | 9,913 own; 418,733 at all levels, fill included | synthesis (C); sign-off (F) |
 | off-list instances | 0 | 0 | 0 | cell report, synthesis and final (A) |
-| SLVT share of instances | at most 28% | 13.8% | 2.5% | cell report, synthesis (C) |
-| partition utilization | 62% | 62.1% placed | | floorplan check (A) |
+| SLVT share of instances | at most 28% | 13.8% synthesized, 12.9% final | 2.5% synthesized, 1.3% final | cell report (C), level report (A) |
+| partition utilization | 62% | 62.1% placed, **63.82% final (listed miss)** | | floorplan check, level report (A) |
 | outline | 4:1, east-west | 109.566 x 176.040 um | 734.400 x 183.600 um, 4.0000:1 | floorplan check (A) |
-| channels between partitions | at most 10 um | | 5.40 um | floorplan check (A) |
+| channels between partitions | at most 10 um | | 5.39 um | level report (A) |
 | end regions | at least 25 um | | 25.002 um each | floorplan check (A) |
-| port registers off the mean clock arrival | at most 30 ps | 15.4 ps (E) | 20.6 ps (D) | sign-off `clocks` |
-| clock-pin slew at TT | at most 60 ps | 48.2 ps (E) | 31.0 ps (D) | sign-off `clocks` |
+| port registers off the mean clock arrival | at most 30 ps | 15.4 ps | 15.8 ps | sign-off `clocks` (E, F) |
+| clock-pin slew at TT | at most 60 ps | 48.2 ps | 30.1 ps | sign-off `clocks` (E, F) |
 | tracking loop | at most 13 cycles to the updated normal | 11 edges from the west pins | | `rtl/pdm_pkg.sv`, tracker unit test |
-| static IR drop, SRAMs at 3 mW | 0.8% partition, 2.2% top, 3% in all | 0.77% (5.4 mV at 62.5 mW) | not run | sign-off `ir` (E) |
-| DRC, LVS | no error beyond a stock block's | pass | not run | sign-off `drc`, `lvs` (E) |
-| whole sign-off run | SIGNOFF PASS | SIGNOFF PASS, 28 checks | not run | sign-off (E) |
-| mutants | 26 of 30, 14 of 20 | 29 of 30, 17 of 20 | 30 of 30, 19 of 20 | sign-off `mutants` (C) |
-| coverage | 90% of lines and branches | 99.8% lines, 95.9% branches (E) | 99.6% lines, 96.8% branches (C) | sign-off `coverage` |
+| static IR drop, SRAMs at 3 mW | 0.8% partition, 2.2% top, 3% in all | 0.77% (5.4 mV at 62.5 mW) | 1.86% (13.0 mV at 381.3 mW); both levels 2.63% | sign-off `ir` (E, F); `make ir-sum` (A) |
+| DRC, LVS | no error beyond a stock block's | pass | pass | sign-off `drc`, `lvs` (E, F) |
+| whole sign-off run | SIGNOFF PASS | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 29 checks | sign-off (E, F) |
+| mutants | 26 of 30, 14 of 20 | 29 of 30, 17 of 20 | 30 of 30, 19 of 20 | sign-off `mutants` (C, F) |
+| coverage | 90% of lines and branches | 99.8% lines, 95.9% branches | 99.6% lines, 96.8% branches | sign-off `coverage` (E, F) |
 
-Runs: (A) `make layout` on commit `5c57e00` (RTL `ee56602`); (B) flat
-timing on the layout of the same RTL one flow revision earlier (commit
-`313cd99`, record in `tools/README.rst`); (C) synthesis and the testbench on
-RTL `ee56602`; (D) the sign-off command's timing groups on the routed layout
-of run 014 (`runs/014-signoff-groups.rst`); (E) the whole sign-off run of `pdm_partition` on the layout of (A), with
-`--record` (`runs/signoff.csv`).
+Runs: (A) `make layout` on commit `e4af5f4` (RTL `ee56602`), with `make
+flat-timing level-report ir-sum` on that build; the partition's layout is
+the same, bit for bit, as at commit `5c57e00`; (C) synthesis and the
+testbench on RTL `ee56602`; (E) the whole sign-off run of `pdm_partition`
+on the layout of (A), with `--record`; (F) the whole sign-off run of
+`pdm_top` on the layout of (A), with `--record`, and with the top's scan
+entry in `signoff/pdm_top.toml` as committed after `e4af5f4`
+(`runs/017-top-signoff.rst`). (E) and (F) are in `runs/signoff.csv`.
 
 ## Status
 
@@ -66,22 +70,31 @@ Closed:
   equivalence of the synthesized, placed and final netlists against the RTL;
 - layout flow of both levels from floorplan to GDS, with scan chains stitched
   by location, clock trees, routing and an ECO stage;
+- the whole sign-off run of each level: SIGNOFF PASS at both;
 - the project's own checks: scan shift simulation through every chain at the
   top with a capture between two loads, four-state check after reset, flat
-  timing across the hierarchy, cell-list and Vt report and level reports.
+  timing across the hierarchy, cell-list and Vt report, and the IR-drop sum
+  over both levels;
+- hand-off views of both levels (`make handoff`): GDS, LEF, Liberty at SS,
+  TT and FF, final netlist, SPEF, constraints of both modes and the cell
+  report, with a manifest of hashes.
 
 Open:
 
-- the top's whole sign-off run (`make signoff`), and with it the top's
-  `levels`, `ir`, `drc` and `lvs` checks; the partition's whole run passes;
-- the top's hold in `shift` at FF, which the sign-off command reads as
-  -1.1 ps on one endpoint (`scan_en` to the north-margin reset register
-  `part_rst_n[0]`), against +11.1 ps by the flow's own extraction; listed in
-  `signoff/pending`, to be closed by an ECO delay on that pin;
-- the IR-drop sum over both levels (`make ir-sum`), which waits for the top's
-  whole run;
-- hand-off views beyond GDS, netlists, LEF and Liberty (SPEF and SDC are
-  written by the flow but not yet collected into a release folder).
+- the partition's final utilization, 63.82% against the level report's band
+  of 60.5 to 63.5% (placed 62.1%; the clock tree, hold repair and ECO add
+  1.7 points), listed in `signoff/pending`; until it is closed the design is
+  not signed off;
+- `make signoff` as one command from a clean checkout has not been run; its
+  parts (`make layout`, both whole runs, the scan, four-state, flat timing,
+  level and IR-sum checks) were run one by one on one build of commit
+  `e4af5f4`;
+- the sign-off command's DRC deck ran on the windows that it draws: 40 of
+  the partition's 198 and 282 of the top's 1,406;
+- two floorplan fixes stand as patches in later stages: the partitions'
+  pitch on the top's M5 track grid (`runs/011-partition-pins-off-track.rst`)
+  and the supply straps in the partition's east pin band
+  (`runs/012-east-pin-band-straps.rst`).
 
 `make signoff` rebuilds every level from a clean checkout to GDS and runs the
 sign-off command and the project's own checks. It runs outside CI.
@@ -114,6 +127,7 @@ content of its inputs changes.
 | `make eq-final` | equivalence of both final netlists against the RTL |
 | `make scan-sim xprop-sim flat-timing level-report ir-sum` | the project's own checks |
 | `make signoff` | the whole sign-off of both levels and the project's own checks |
+| `make handoff` | the hand-off views of both levels in `build/handoff/` |
 
 The project needs the machine's sign-off command `signoff`, and the synthesis,
 layout, simulation and equivalence tools named in [tools/README.rst](tools/README.rst),
