@@ -22,6 +22,7 @@ LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
 TOP_LAYER = {"pdm_partition": "M6", "pdm_top": "M7"}
 SUPPLY_TOP_LAYER = {"pdm_partition": "M6", "pdm_top": "M9"}
 GRID = 0.001
+M5_PITCH = 0.048
 
 
 # Settings
@@ -457,6 +458,9 @@ def check_partition(report, design, macros, settings, row):
     report.check("outline", (x0, y0) == (0.0, 0.0) and on_grid(width, row["site_width"]) and on_grid(height, row["row_height"])
                  and 1.4 <= height / width <= 1.9,
                  "%.3f x %.3f um, 1:%.2f, on the site and row grid" % (width, height, height / width))
+    pinned = [float(value) for value in settings["pinned_outline"]]
+    report.check("pinned outline", abs(width - pinned[0]) < GRID and abs(height - pinned[1]) < GRID,
+                 "%.3f x %.3f um, pinned at %.3f x %.3f um" % (width, height, pinned[0], pinned[1]))
 
     die_height = height + row["south_strip"] + row["north_margin"]
     count = int(row["partition_count"])
@@ -546,6 +550,9 @@ def check_top(report, design, macros, settings, row):
     report.check("outline", (x0, y0) == (0.0, 0.0) and abs(width - row["die_aspect"] * height) < GRID
                  and on_grid(height, row["row_height"]),
                  "%.3f x %.3f um, %.4f:1" % (width, height, width / height))
+    pinned = [float(value) for value in settings["die_outline"]]
+    report.check("pinned outline", abs(width - pinned[0]) < GRID and abs(height - pinned[1]) < GRID,
+                 "%.3f x %.3f um, pinned at %.3f x %.3f um" % (width, height, pinned[0], pinned[1]))
 
     master = settings["partition_master"]
     partitions = sorted((name for name, c in design.components.items() if c["master"] == master),
@@ -560,6 +567,11 @@ def check_top(report, design, macros, settings, row):
                  "%d placed R0 and fixed, west to east in index order, on the south strip of %.2f um" % (len(boxes), row["south_strip"]))
     if len(boxes) != count:
         return
+
+    off_track = [name for name, box in zip(partitions, boxes) if not on_grid(box[0], M5_PITCH)]
+    report.check("partition tracks", not off_track,
+                 "every partition at a multiple of the %.3f um M5 pitch" % M5_PITCH if not off_track
+                 else "off the M5 pitch: " + " ".join(off_track))
 
     channels = [boxes[i + 1][0] - boxes[i][2] for i in range(count - 1)]
     report.check("channels", all(0 < c <= 10.0 + GRID for c in channels),

@@ -200,3 +200,103 @@ proc check_pins_placed {} {
   }
   puts "pins: every port placed"
 }
+
+# Supply vias and short supply shapes within a margin of the band of signal
+# pins along the west and east edges. Rails, their vias and the straps that
+# run along the band may stay.
+proc pin_band_supply_shapes {margin} {
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set reach 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        if {[$box xMin] == [$die xMin] || [$box xMax] == [$die xMax]} {
+          set reach [expr {max($reach, [$box dx])}]
+        }
+      }
+    }
+  }
+  set band [expr {$reach + round($margin * [$block getDbUnitsPerMicron])}]
+  set long [expr {4 * $band}]
+  set west [expr {[$die xMin] + $band}]
+  set east [expr {[$die xMax] - $band}]
+  set shapes {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} {
+      continue
+    }
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {([$box xMin] >= $west && [$box xMax] <= $east) || [via_touches $box M1]} {
+          continue
+        }
+        if {[$box isVia] || [$box dx] < $long} {
+          lappend shapes $box
+        }
+      }
+    }
+  }
+  puts "flow: [llength $shapes] supply shapes within [microns $band] um of the west and east edges"
+  return $shapes
+}
+
+# Whether a supply via has metal on a layer
+proc via_touches {box layer_name} {
+  if {![$box isVia]} {
+    return 0
+  }
+  set via [$box getBlockVia]
+  if {$via eq "NULL"} {
+    set via [$box getTechVia]
+  }
+  foreach shape [$via getBoxes] {
+    if {[$shape getTechLayer] ne "NULL" && [[$shape getTechLayer] getName] eq $layer_name} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Move each block by less than a track so that its pins on a layer meet the
+# layer's tracks of the design around it
+proc align_blocks_to_tracks {layer_name} {
+  set block [ord::get_db_block]
+  set layer [[ord::get_db_tech] findLayer $layer_name]
+  set xs [[$block findTrackGrid $layer] getGridX]
+  set origin [lindex $xs 0]
+  set pitch [expr {[lindex $xs 1] - $origin}]
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set offsets {}
+    foreach iterm [$inst getITerms] {
+      foreach mpin [[$iterm getMTerm] getMPins] {
+        foreach shape [$mpin getGeometry] {
+          if {[$shape getTechLayer] eq $layer} {
+            lassign [$iterm getAvgXY] found x y
+            lappend offsets [expr {($x - $origin) % $pitch}]
+          }
+        }
+      }
+    }
+    set offsets [lsort -unique -integer $offsets]
+    if {[llength $offsets] == 0 || $offsets eq {0}} {
+      continue
+    }
+    if {[llength $offsets] > 1} {
+      error "flow: pins of [$inst getName] on $layer_name lie on several grids"
+    }
+    set shift [expr {$offsets > $pitch / 2 ? $pitch - $offsets : -$offsets}]
+    lassign [$inst getLocation] x y
+    set status [$inst getPlacementStatus]
+    $inst setPlacementStatus PLACED
+    $inst setLocation [expr {$x + $shift}] $y
+    $inst setPlacementStatus $status
+    puts "flow: [$inst getName] moved by [microns $shift] um onto the $layer_name tracks"
+  }
+}

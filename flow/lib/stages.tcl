@@ -395,46 +395,6 @@ proc add_shift_mode {corners} {
   puts "flow: modes func and shift at [join $corners {, }]"
 }
 
-# Move each block by less than a track so that its pins on a layer meet the
-# layer's tracks of the design around it
-proc align_blocks_to_tracks {layer_name} {
-  set block [ord::get_db_block]
-  set layer [[ord::get_db_tech] findLayer $layer_name]
-  set xs [[$block findTrackGrid $layer] getGridX]
-  set origin [lindex $xs 0]
-  set pitch [expr {[lindex $xs 1] - $origin}]
-  foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} {
-      continue
-    }
-    set offsets {}
-    foreach iterm [$inst getITerms] {
-      foreach mpin [[$iterm getMTerm] getMPins] {
-        foreach shape [$mpin getGeometry] {
-          if {[$shape getTechLayer] eq $layer} {
-            lassign [$iterm getAvgXY] found x y
-            lappend offsets [expr {($x - $origin) % $pitch}]
-          }
-        }
-      }
-    }
-    set offsets [lsort -unique -integer $offsets]
-    if {[llength $offsets] == 0 || $offsets eq {0}} {
-      continue
-    }
-    if {[llength $offsets] > 1} {
-      error "flow: pins of [$inst getName] on $layer_name lie on several grids"
-    }
-    set shift [expr {$offsets > $pitch / 2 ? $pitch - $offsets : -$offsets}]
-    lassign [$inst getLocation] x y
-    set status [$inst getPlacementStatus]
-    $inst setPlacementStatus PLACED
-    $inst setLocation [expr {$x + $shift}] $y
-    $inst setPlacementStatus $status
-    puts "flow: [$inst getName] moved by [microns $shift] um onto the $layer_name tracks"
-  }
-}
-
 # Clock pins of the blocks that a clock port reaches, as {x iterm}, west to east
 proc block_clock_pins {port master} {
   set pins {}
@@ -484,66 +444,6 @@ proc register_groups {port blocks} {
     puts "flow: [llength $iterms] registers of $port in the $group group"
   }
   return $groups
-}
-
-# Take out the supply straps and vias that come within a margin of the band
-# of signal pins along the west and east edges. Rails, their vias and the
-# straps that run along the band stay.
-proc clear_pin_bands {margin} {
-  set block [ord::get_db_block]
-  set die [$block getDieArea]
-  set reach 0
-  foreach bterm [$block getBTerms] {
-    if {[$bterm getSigType] in {POWER GROUND}} {
-      continue
-    }
-    foreach bpin [$bterm getBPins] {
-      foreach box [$bpin getBoxes] {
-        if {[$box xMin] == [$die xMin] || [$box xMax] == [$die xMax]} {
-          set reach [expr {max($reach, [$box dx])}]
-        }
-      }
-    }
-  }
-  set band [expr {$reach + round($margin * [$block getDbUnitsPerMicron])}]
-  set long [expr {4 * $band}]
-  set west [expr {[$die xMin] + $band}]
-  set east [expr {[$die xMax] - $band}]
-  set removed 0
-  foreach net [$block getNets] {
-    if {[$net getSigType] ni {POWER GROUND}} {
-      continue
-    }
-    foreach swire [$net getSWires] {
-      foreach box [$swire getWires] {
-        if {([$box xMin] >= $west && [$box xMax] <= $east) || [via_touches $box M1]} {
-          continue
-        }
-        if {[$box isVia] || [$box dx] < $long} {
-          odb::dbSBox_destroy $box
-          incr removed
-        }
-      }
-    }
-  }
-  puts "flow: $removed supply shapes taken out within [microns $band] um of the west and east edges"
-}
-
-# Whether a supply via has metal on a layer
-proc via_touches {box layer_name} {
-  if {![$box isVia]} {
-    return 0
-  }
-  set via [$box getBlockVia]
-  if {$via eq "NULL"} {
-    set via [$box getTechVia]
-  }
-  foreach shape [$via getBoxes] {
-    if {[$shape getTechLayer] ne "NULL" && [[$shape getTechLayer] getName] eq $layer_name} {
-      return 1
-    }
-  }
-  return 0
 }
 
 # Clock nets from a register pin up to the clock port, port side first

@@ -32,10 +32,16 @@ foreach inst $memories {
 }
 set area [expr {($standard * $placement_growth + $memory_area) / $target_utilization}]
 lassign [partition_outline $area] sites rows
-set width [expr {$sites * $site_width}]
-set height [expr {$rows * $row_height + 2 * $partition_margin}]
-puts [format "floorplan: cells %.1f um2 with scan, memories %.1f um2, outline %.3f x %.3f um (%d sites, %d rows), end regions %.2f um" \
-  $standard $memory_area $width $height $sites $rows [end_region $width $height]]
+lassign $pinned_outline width height
+set core_area [expr {$width * ($height - 2 * $partition_margin)}]
+puts [format "floorplan: cells %.1f um2 with scan, memories %.1f um2, placed at about %.1f%% of the pinned outline %.3f x %.3f um" \
+  $standard $memory_area [expr {100 * ($standard * $placement_growth + $memory_area) / $core_area}] $width $height]
+puts [format "floorplan: the netlist alone would take %.3f x %.3f um at %.0f%%, end regions %.2f um" \
+  [expr {$sites * $site_width}] [expr {$rows * $row_height + 2 * $partition_margin}] [expr {100 * $target_utilization}] \
+  [end_region $width $height]]
+if {[end_region $width $height] < $least_end_region} {
+  error "floorplan: the pinned outline leaves end regions under $least_end_region um"
+}
 
 initialize_floorplan -site $site -die_area [list 0 0 $width $height] \
   -core_area [list 0 $partition_margin $width [expr {$height - $partition_margin}]]
@@ -122,6 +128,12 @@ set stretch [expr {[llength $north] * $north_pin_spacing / 2}]
 spread_pins $north north [expr {$middle - $stretch}] [expr {$middle + $stretch}] \
   [list $north_pin_layer] [dict create $north_pin_layer [grid_bands $north_pin_layer x 0.1]] $pin_length
 check_pins_placed
+
+# Stop if supply metal reaches into the west or east pin bands
+set intruders [pin_band_supply_shapes 0.1]
+if {[llength $intruders] > 0} {
+  error "floorplan: [llength $intruders] supply shapes in the west and east pin bands"
+}
 
 scan_swap
 

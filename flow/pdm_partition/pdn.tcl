@@ -10,7 +10,16 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
-add_pdn_stripe -grid core -layer M5 {*}[options $m5_strap]
+# Centre the M5 strap pairs between the west and east edges, so that the
+# last pair and its via stacks keep clear of the pin bands at any width
+set pair_width [expr {2 * [dict get $m5_strap width] + [dict get $m5_strap spacing]}]
+set strap_pitch [dict get $m5_strap pitch]
+set free [expr {$width - 2 * $strap_edge_clearance - $pair_width}]
+set m5_offset [expr {$strap_edge_clearance + fmod($free, $strap_pitch) / 2}]
+set m5_offset [expr {round($m5_offset / 0.012) * 0.012}]
+puts [format "pdn: M5 strap pairs from %.3f um, the last ending %.3f um from the east edge" $m5_offset \
+  [expr {$width - $m5_offset - floor($free / $strap_pitch) * $strap_pitch - $pair_width}]]
+add_pdn_stripe -grid core -layer M5 {*}[options $m5_strap] -offset $m5_offset
 add_pdn_stripe -grid core -layer M6 {*}[options $m6_strap]
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

@@ -14,13 +14,6 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 bar_inverters
 set_global_routing_layer_adjustment $signal_layers $routing_adjustment
 
-# Clear the west and east pin bands of supply metal. The floorplan's M5
-# straps start 1.2 um in from the west edge, but may end on the east pins,
-# whose via stacks then short them.
-clear_pin_bands 0.1
-check_power_grid -net VDD
-check_power_grid -net VSS
-
 # Route globally and repair on the routes' parasitics
 set congestion [file join $out_dir reports route.congestion.rpt]
 global_route -congestion_report_file $congestion

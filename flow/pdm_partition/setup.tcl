@@ -2,11 +2,13 @@
 
 source [file join $flow_dir lib row.tcl]
 
-# Floorplan
+# Floorplan. The outline is pinned for the chip's floorplan; the floorplan
+# document derives it from the frozen netlist and each stage's added area.
+set pinned_outline {110.376 177.93}
 set target_utilization 0.62
 
 # Port, repair and scan-enable buffers add about 3.5% to the cell area between the
-# floorplan and the placed design, so the outline is sized for the placed area.
+# floorplan and the placed design.
 set placement_growth 1.035
 set site asap7sc7p5t
 set memory_master fakeram7_128x64
@@ -56,7 +58,8 @@ set tap_distance 25
 
 # Power grid (M1 and M2 rails, M5 and M6 straps, supply pins on M6)
 set rail_width 0.018
-set m5_strap {width 0.12 spacing 0.072 pitch 5.4 offset 1.2}
+set m5_strap {width 0.12 spacing 0.072 pitch 5.4}
+set strap_edge_clearance 0.5
 set m6_strap {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
 set memory_m5_strap {width 0.12 spacing 0.072 pitch 2.16 offset 0.54}
 

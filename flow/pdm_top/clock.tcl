@@ -17,13 +17,6 @@ set_wire_rc -clock -layer $clock_wire_layer
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Put the partitions' north pins on the top's M5 tracks. The floorplan
-# spaces the partitions by a width that is no multiple of the M5 pitch, and
-# the router finds no access to pins between tracks.
-align_blocks_to_tracks M5
-check_power_grid -net VDD
-check_power_grid -net VSS
-
 # Place a trunk buffer in the middle of the north margin; returns its output net
 proc trunk_buffer {name cell x net} {
   set inst [odb::dbInst_create $::block [find_master $cell] $name]

@@ -39,6 +39,9 @@ if {$end_width < $least_end_region} {
 }
 puts [format "floorplan: die %.3f x %.3f um, partitions %.3f x %.3f um, channels %.2f um, end regions %.3f um" \
   $die_width $die_height $partition_width $partition_height $channel_width $end_width]
+if {abs($die_width - [lindex $die_outline 0]) > 0.0005 || abs($die_height - [lindex $die_outline 1]) > 0.0005} {
+  error "floorplan: the partition outline gives a die of $die_width x $die_height um, not the pinned [join $die_outline { x }] um"
+}
 
 initialize_floorplan -site $site -die_area [list 0 0 $die_width $die_height] \
   -core_area [list 0 $top_margin $die_width [expr {$die_height - $top_margin}]]
@@ -68,6 +71,10 @@ foreach inst $partitions {
   puts "floorplan: [$inst getName] at x [format %.3f $x] um"
   incr index
 }
+
+# Put the partitions' north pins on the top's M5 tracks, where the router
+# finds access to them
+align_blocks_to_tracks M5
 
 # Keep the top's rows to the end regions and the north margin. The
 # channels carry straight wires only, and the south strip is pin clearance.

@@ -2,7 +2,10 @@
 
 source [file join $flow_dir lib row.tcl]
 
-# Floorplan
+# Floorplan. The die is pinned for the chip's floorplan: exactly 4:1 around
+# six partitions of the pinned outline, with each partition at a multiple of
+# the M5 pitch so that its north pins meet the top's tracks.
+set die_outline {741.960 185.490}
 set site asap7sc7p5t
 set partition_master pdm_partition
 set partition_halo 0.54
