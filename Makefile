@@ -60,13 +60,20 @@ signoff-routed: layout
 	$(SIGNOFF) run signoff/pdm_partition.toml --only $(SIGNOFF_ROUTED) -j $(SIGNOFF_CORES) --out build/signoff/pdm_partition.routed
 	$(SIGNOFF) run signoff/pdm_top.toml --only $(SIGNOFF_ROUTED) -j $(SIGNOFF_CORES) --out build/signoff/pdm_top.routed
 
-# Every check of the sign-off command, partition first, then the project's own checks
+# Every check of the sign-off command, partition first, then the project's own
+# checks. Every part runs even when an earlier one fails, so that one run lists
+# every miss; the target fails at the end. SIGNOFF_FLAGS takes --release or --record.
+SIGNOFF_FLAGS ?=
 .PHONY: signoff
 signoff: layout
-	$(SIGNOFF) run signoff/pdm_partition.toml -j $(SIGNOFF_CORES)
-	$(SIGNOFF) run signoff/pdm_top.toml -j $(SIGNOFF_CORES)
-	$(MAKE) scan-sim SCAN_STAGE=final
-	$(MAKE) xprop-sim flat-timing level-report ir-sum
+	@failed=""; \
+	run() { part=$$1; shift; echo "signoff: $$part"; "$$@" || failed="$$failed $$part"; }; \
+	run pdm_partition $(SIGNOFF) run signoff/pdm_partition.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS); \
+	run pdm_top $(SIGNOFF) run signoff/pdm_top.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS); \
+	run scan-sim $(MAKE) scan-sim SCAN_STAGE=final; \
+	for part in xprop-sim flat-timing level-report ir-sum; do run $$part $(MAKE) $$part; done; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: every part passed"
 
 # Hand-off views of both levels for the chip's integration: GDS, LEF,
 # Liberty at each corner, final netlist, extracted SPEF, the constraints of
