@@ -20,7 +20,10 @@ PNR_CELLS_GOAL ?= cells
 
 PNR_PART := $(PNR_DIR)/pdm_partition
 PNR_TOP := $(PNR_DIR)/pdm_top
-PNR_LIBRARY := $(sort $(wildcard flow/lib/*.tcl)) rtl/pdm_pkg.sv
+PNR_LIBRARY := $(sort $(wildcard flow/lib/*.tcl)) rtl/pdm_pkg.sv tools/pnr_hooks.tcl
+
+# Hooks that hold the layout tool's own commands, read by every session
+export PNR_HOOKS := $(abspath tools/pnr_hooks.tcl)
 
 # Inputs of each stage, by content. A stage's digest stands for all that
 # comes before it, so one edit redoes that stage and the ones after.
