@@ -17,6 +17,10 @@ proc need_file {path} {
   return $path
 }
 
+# Load the layout tool's hooks: hold repair, repair on extracted wires and
+# the wiring check, whose commands differ between tools
+source [need_file [need_env PNR_HOOKS]]
+
 set design_name [need_env PNR_BLOCK]
 set out_dir [need_env PNR_OUT]
 file mkdir $out_dir [file join $out_dir reports]

@@ -19,7 +19,7 @@ read_extracted_parasitics route $rules
 report_stage routed
 
 # Mend what the extracted wires still miss, with the hold margin of the clock stage
-repair_routed_timing -setup_margin 0 -hold_margin 10 -extract_args [list -ext_model_file $rules]
+repair_extracted_timing 0 10 $hold_padding $rules
 read_extracted_parasitics eco $rules
 report_stage eco
 save_stage eco

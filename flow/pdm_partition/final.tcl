@@ -22,7 +22,9 @@ check_tap_distance $tap_master 30
 
 # Check the routes once the fill stands
 set violations [count_route_violations final]
-check_wiring
+if {[set faults [check_routed_wiring]] > 0} {
+  error "flow: $faults faults in the routed wiring"
+}
 check_antennas -report_file [file join $out_dir reports final.antenna.rpt]
 
 # Save before extraction, which can drop the router's patches

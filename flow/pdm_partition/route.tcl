@@ -21,7 +21,7 @@ estimate_parasitics -global_routing
 report_stage global_route
 report_routes global_route [dict create overflow_edges [count_overflow $congestion]]
 repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 10
+repair_hold 10 $hold_padding
 detailed_placement
 check_placement
 

@@ -70,6 +70,10 @@ set clock_layers M4-M6
 set place_density 0.70
 set routing_adjustment 0.25
 
+# Hold repair aims for 10 ps at the ends that miss it and pads no others.
+# Padding took two thirds of the hold buffers, 0.7 points of utilization.
+set hold_padding 0
+
 # Scan
 set scan_chains [package_constant SCAN_CHAINS]
 set scan_enable scan_en

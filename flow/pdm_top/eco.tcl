@@ -68,7 +68,7 @@ report_block_clocks eco $partition_pins $groups
 # clock arrival as the ports' reference, where this session takes one
 # register for both corners (2.5 ps here), and its extraction reads the
 # west branch of the trunk 11 ps later at FF.
-repair_routed_timing -setup_margin 20 -hold_margin 20 -extract_args [list -ext_model_file $rules]
+repair_extracted_timing 20 20 1 $rules
 read_extracted_parasitics eco $rules
 report_stage eco
 save_stage eco
