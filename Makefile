@@ -75,31 +75,102 @@ signoff: layout
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every part passed"
 
-# Hand-off views of both levels for the chip's integration: GDS, LEF,
-# Liberty at each corner, final netlist, extracted SPEF, the constraints of
-# each mode and the cell-list and Vt report of the final layout
+# Hand-off views of both levels for the chip's integration: GDS, abstract
+# LEF, Liberty and extracted SPEF at each corner, final netlist, stand-alone
+# constraints of each mode and corner, the cell-list and Vt report, the
+# comparison of the top's timing views with flat timing, and a manifest
+include tools/handoff.mk
+
 HANDOFF_DIR ?= build/handoff
+HANDOFF_WORK ?= build/handoff_work
 HANDOFF_CORNERS ?= ss tt ff
-.PHONY: handoff
-handoff: layout abstract-top
-	rm -rf $(HANDOFF_DIR)
-	@set -e; for level in pdm_partition pdm_top; do \
-	  out=$(HANDOFF_DIR)/$$level; src=$(PNR_DIR)/$$level; mkdir -p $$out; \
-	  cp $$src/final.gds $$out/$$level.gds; \
-	  cp $$src/$$level.lef $$out/$$level.lef; \
-	  for corner in $(HANDOFF_CORNERS); do cp $$src/$${level}_$$corner.lib $$out/; done; \
-	  cp $$src/final.v $$out/$$level.v; \
-	  cp $$src/final.spef $$out/$$level.spef; \
-	  cp constraints/$${level}_func.sdc constraints/$${level}_shift.sdc $$out/; \
+HANDOFF_MODES ?= func shift
+HANDOFF_VIEW_CORNERS ?= ss ff
+HANDOFF_KIT ?= $(FLOW_HOME)/platforms/asap7
+HANDOFF_SRAM_VIEWS ?= $(HANDOFF_KIT)/lef/fakeram7_128x64.lef $(HANDOFF_KIT)/lib/NLDM/fakeram7_128x64.lib
+
+# Goals that write the final layouts and views; empty to take the files as they are
+HANDOFF_GOALS ?= layout abstract-top
+
+# Pin edges that each abstract must show
+HANDOFF_EDGES_pdm_partition := --edge '*west*=west' --edge 'scan_in*=west' --edge '*east*=east' \
+  --edge 'scan_out*=east' --edge core_clk=north --edge core_rst_n=north --edge scan_en=north \
+  --edge scan_mode=north --edge 'part_index*=north'
+HANDOFF_EDGES_pdm_top := --aspect 4 --edge 'chn_*=south' --edge 'dmp_*=north' --edge core_clk=west \
+  --edge reg_clk=west --edge core_rst_n=west --edge reg_rst_n=west --edge 'csr_*=west' \
+  --edge scan_en=west --edge scan_mode=west --edge 'scan_in*=west' --edge 'scan_out*=east'
+
+handoff_partition_lib_pdm_partition :=
+handoff_partition_lib_pdm_top := PNR_PARTITION_LIB=$(PNR_PART)/pdm_partition_CORNER.lib
+
+.PHONY: handoff handoff-self-test
+handoff: $(HANDOFF_GOALS)
+	rm -rf $(HANDOFF_DIR) $(HANDOFF_WORK)
+	@set -e; $(foreach level,pdm_partition pdm_top,\
+	  out=$(HANDOFF_DIR)/$(level); src=$(PNR_DIR)/$(level); mkdir -p $$out $(HANDOFF_WORK)/$(level); \
+	  echo "handoff: $(level) GDS, LEF, Liberty and netlist"; \
+	  cp $$src/final.gds $$out/$(level).gds; \
+	  cp $$src/$(level).lef $$out/$(level).lef; \
+	  for corner in $(HANDOFF_CORNERS); do cp $$src/$(level)_$$corner.lib $$out/; done; \
+	  cp $$src/final.v $$out/$(level).v;)
+	@set -e; $(foreach level,pdm_partition pdm_top,\
+	  work=$(HANDOFF_WORK)/$(level); \
+	  echo "handoff: $(level) extraction at $(HANDOFF_CORNERS)"; \
+	  FLOW_HOME=$(FLOW_HOME) PNR_BLOCK=$(level) PNR_OUT=$$work HANDOFF_ODB=$(PNR_DIR)/$(level)/final.odb \
+	    HANDOFF_CORNERS="$(HANDOFF_CORNERS)" $(call handoff_session,$$work/extract.log,scripts/extract_corners.tcl,^extract: $(level)); \
+	  for corner in $(HANDOFF_CORNERS); do mv $$work/$(level)_$$corner.spef $(HANDOFF_DIR)/$(level)/; done;)
+	@set -e; failed=0; $(foreach level,pdm_partition pdm_top,\
+	  work=$(HANDOFF_WORK)/$(level); \
+	  for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
+	    sdc=$(HANDOFF_DIR)/$(level)/$(level)_$${mode}_$$corner.sdc; \
+	    echo "handoff: $(level) constraints of $$mode at $$corner"; \
+	    for step in write verify; do \
+	      FLOW_HOME=$(FLOW_HOME) PNR_BLOCK=$(level) PNR_OUT=$$work $(handoff_partition_lib_$(level)) \
+	        HANDOFF_STEP=$$step HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner \
+	        HANDOFF_ODB=$(PNR_DIR)/$(level)/final.odb HANDOFF_SPEF=$(HANDOFF_DIR)/$(level)/$(level)_$$corner.spef \
+	        HANDOFF_SOURCE_SDC=constraints/$(level)_$$mode.sdc HANDOFF_SDC=$$sdc \
+	        HANDOFF_SLACKS=$$work/$${mode}_$$corner.$$step.slacks \
+	        $(call handoff_session,$$work/sdc_$${mode}_$${corner}_$$step.log,scripts/handoff_sdc.tcl,^handoff: [0-9]+ budgets); \
+	    done; \
+	    $(PYTHON) scripts/check_handoff_sdc.py --sdc $$sdc --reference-slacks $$work/$${mode}_$$corner.write.slacks \
+	      --slacks $$work/$${mode}_$$corner.verify.slacks || failed=$$((failed + 1)); \
+	  done; done;) \
+	[ $$failed -eq 0 ] || { echo "handoff: $$failed constraint files fail their check"; exit 1; }
+	@failed=0; $(foreach level,pdm_partition pdm_top,\
+	  $(PYTHON) scripts/check_abstract.py --macro $(level) --lef $(HANDOFF_DIR)/$(level)/$(level).lef \
+	    --def $(PNR_DIR)/$(level)/final.def $(HANDOFF_EDGES_$(level)) || failed=$$((failed + 1));) \
+	[ $$failed -eq 0 ] || { echo "handoff: $$failed abstracts differ from their layout"; exit 1; }
+	@failed=0; $(foreach level,pdm_partition pdm_top,\
+	  echo "handoff: $(level) cell-list and Vt report of the final layout"; \
+	  $(PYTHON) scripts/cell_report.py $(PNR_DIR)/$(level)/final.def --level $(level) --cells $(SYNTH_CELLS) \
+	    $(CELLRPT_ARGS_$(level)) --out $(HANDOFF_DIR)/$(level)/$(level)_cells.rpt > $(HANDOFF_WORK)/$(level)/cells.log \
+	    || failed=$$((failed + 1)); \
+	  grep -E '^(  SLVT|off-list|clock buffers|result|error)' $(HANDOFF_WORK)/$(level)/cells.log || true;) \
+	[ $$failed -eq 0 ] || { echo "handoff: $$failed cell reports fail"; exit 1; }
+	@set -e; for reading in liberty flat; do \
+	  for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_VIEW_CORNERS); do \
+	    work=$(HANDOFF_WORK)/views/$${reading}_$${mode}_$$corner; mkdir -p $$work; \
+	    echo "handoff: top timing, $$mode at $$corner, partitions by $$reading"; \
+	    FLOW_HOME=$(FLOW_HOME) PNR_BLOCK=pdm_top PNR_OUT=$$work $(handoff_partition_lib_pdm_top) \
+	      VIEW_READING=$$reading VIEW_MODE=$$mode VIEW_CORNER=$$corner VIEW_PARTITION_CELL=pdm_partition \
+	      VIEW_TOP_NETLIST=$(PNR_TOP)/final.v VIEW_TOP_SPEF=$(HANDOFF_DIR)/pdm_top/pdm_top_$$corner.spef \
+	      VIEW_PARTITION_NETLIST=$(PNR_PART)/final.v \
+	      VIEW_PARTITION_SPEF=$(HANDOFF_DIR)/pdm_partition/pdm_partition_$$corner.spef \
+	      VIEW_SDC=constraints/pdm_top_$$mode.sdc \
+	      $(call handoff_session,$$work/timing.log,scripts/view_timing.tcl,^view: done); \
+	  done; done; \
 	done
-	$(MAKE) cellrpt-partition NETLIST=$(PNR_PART)/final.def CELLRPT_OUT=$(HANDOFF_DIR)/pdm_partition/cells.rpt
-	$(MAKE) cellrpt-top NETLIST=$(PNR_TOP)/final.def CELLRPT_OUT=$(HANDOFF_DIR)/pdm_top/cells.rpt
-	{ echo "Shakuhachi-PDM hand-off views, commit $$(git rev-parse --short HEAD)$$(git diff --quiet HEAD || echo ' with uncommitted changes')"; \
-	  echo "The SRAM fakeram7_128x64 is the kit's: its LEF and Liberty are not copied here."; \
-	  echo "The constraints source the sign-off command's port budget procedures (sdc.tcl)."; \
-	  echo; cd $(HANDOFF_DIR) && find . -type f ! -name 'MANIFEST*' | sort | xargs sha256sum; } > $(HANDOFF_DIR)/MANIFEST.new
-	mv $(HANDOFF_DIR)/MANIFEST.new $(HANDOFF_DIR)/MANIFEST
-	@echo "handoff: $$(grep -c '  ./' $(HANDOFF_DIR)/MANIFEST) files in $(HANDOFF_DIR)"
+	$(PYTHON) scripts/compare_views.py --work $(HANDOFF_WORK)/views --modes $(HANDOFF_MODES) \
+	  --corners $(HANDOFF_VIEW_CORNERS) --out $(HANDOFF_DIR)/pdm_top/pdm_top_timing_views.txt
+	$(PYTHON) scripts/handoff_manifest.py --folder $(HANDOFF_DIR) --write --kit $(HANDOFF_KIT) \
+	  $(addprefix --named ,$(HANDOFF_SRAM_VIEWS))
+	$(PYTHON) scripts/handoff_manifest.py --folder $(HANDOFF_DIR)
+
+# The hand-off checks, each on its own cases
+handoff-self-test:
+	$(PYTHON) scripts/check_abstract.py --self-test
+	$(PYTHON) scripts/check_handoff_sdc.py --self-test
+	$(PYTHON) scripts/handoff_manifest.py --self-test $(word 1,$(HANDOFF_SRAM_VIEWS))
 
 # Picture of the routed top for the README, signal metals M2 to M5
 .PHONY: doc-picture

@@ -2,6 +2,7 @@
 # Cell list and Vt report
 
 import argparse
+import fnmatch
 import gzip
 import re
 import sys
@@ -116,7 +117,29 @@ def def_instances(path):
                 for instance, pin in re.findall(r'\(\s*(\S+)\s+(\S+)\s*\)', entry):
                     clock_pins.setdefault(instance, set()).add(pin)
     return Counter(masters.values()), {name: (masters[name], pins)
-                                       for name, pins in clock_pins.items() if name in masters}
+                                       for name, pins in clock_pins.items() if name in masters}, masters
+
+
+# Cells that the layout adds, known by the names that the flow gives them
+LAYOUT_GROUPS = [
+    ("hold buffers", ("hold*",)),
+    ("timing and slew repair", ("rebuffer*", "load_slew*", "split*", "wire*", "max_cap*", "max_length*")),
+    ("port buffers", ("input*", "output*")),
+    ("clock tree and delays", ("clkbuf*", "clkload*", "trunk_*", "feed_*", "*_delay*", "tap_*")),
+]
+
+
+def layout_groups(instances, cells, physical, blocks):
+    """Count, SLVT and off-list instances of each group of layout cells."""
+    lines = ["", f"{'cells added in layout':<34}{'count':>9}{'SLVT':>9}{'off-list':>9}"]
+    for label, patterns in LAYOUT_GROUPS:
+        members = [master for name, master in instances.items()
+                   if master not in physical and master not in blocks
+                   and any(fnmatch.fnmatchcase(name, pattern) for pattern in patterns)]
+        slvt = sum(1 for master in members if master in cells and cells[master]["vt"] == "SLVT")
+        off = sum(1 for master in members if master not in cells or cells[master]["status"] != "approved")
+        lines.append(f"{'  ' + label:<34}{len(members):>9}{slvt:>9}{off:>9}")
+    return lines
 
 
 def main():
@@ -135,10 +158,11 @@ def main():
         cells, physical, tree = load_cells(options.cells)
         print(f"reading {options.design}")
         if re.search(r'\.def(\.gz)?$', options.design.name):
-            counts, clock_drivers = def_instances(options.design)
+            counts, clock_drivers, instances = def_instances(options.design)
             source = "DEF"
         else:
             counts, clock_drivers = verilog_instances(options.design, options.top)
+            instances = {}
             source = "netlist"
     except ReportError as error:
         print(f"error: {error}", file=sys.stderr)
@@ -212,6 +236,8 @@ def main():
         lines.append(f"{'clock buffers under x4 (target 0)':<34}{sum(weak_tree.values()):>9}")
     else:
         lines.append("clock tree cells: not judged, the netlist has no tree")
+    if source == "DEF":
+        lines.extend(layout_groups(instances, cells, physical, options.block))
     for cell, count in sorted(off_list.items()):
         reason = cells[cell]["reason"] if cell in cells else "not in any installed library"
         lines.append(f"  off-list {cell}: {count} ({reason})")

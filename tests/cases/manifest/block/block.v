@@ -1,0 +1,3 @@
+// Manifest check case: a view of the block
+module block;
+endmodule
