@@ -31,9 +31,10 @@ bench:
 signoff-lock:
 	$(SIGNOFF) lock
 
+SIGNOFF_FUNCTION = lock,design,bench,coverage
 signoff-function:
-	$(SIGNOFF) run signoff/pdm_partition.toml --only lock,design,bench,coverage -j $(SIGNOFF_CORES) --out build/signoff/pdm_partition.function
-	$(SIGNOFF) run signoff/pdm_top.toml --only lock,design,bench,coverage -j $(SIGNOFF_CORES) --out build/signoff/pdm_top.function
+	$(SIGNOFF) run signoff/pdm_partition.toml --only $(SIGNOFF_FUNCTION) -j $(SIGNOFF_CORES) --out build/signoff/pdm_partition.function
+	$(SIGNOFF) run signoff/pdm_top.toml --only $(SIGNOFF_FUNCTION) -j $(SIGNOFF_CORES) --out build/signoff/pdm_top.function
 
 # Mutants of the RTL against the testbench
 .PHONY: signoff-mutants
@@ -172,11 +173,96 @@ handoff-self-test:
 	$(PYTHON) scripts/check_handoff_sdc.py --self-test
 	$(PYTHON) scripts/handoff_manifest.py --self-test $(word 1,$(HANDOFF_SRAM_VIEWS))
 
+# Area that each layout stage adds, by class, and its check's own cases
+.PHONY: stage-area stage-area-self-test
+stage-area: eco-partition final-partition
+	$(PYTHON) scripts/stage_area.py --dir $(PNR_PART)
+
+stage-area-self-test:
+	$(PYTHON) scripts/stage_area.py --self-test
+
 # Picture of the routed top for the README, signal metals M2 to M5
 .PHONY: doc-picture
 doc-picture: gds-top
 	$(PYTHON_EXE) scripts/layout_picture.py --gds $(PNR_TOP)/final.gds --out doc/images/pdm_top.png --width 1400 --top-layer M5
 
 # Everything that a landing must pass
-.PHONY: ci
-ci: signoff-lock unit model-test xprop-sim signoff-function signoff-mutants cells synth-partition synth-top cellrpt-partition cellrpt-top pnr check-floorplan scan-sim signoff-early layout eq-final signoff-routed
+#
+# make ci runs the parts below side by side in one make -j, at thread counts
+# that keep their sum near the machine's 15 cores. The partition's routed
+# groups set the wall time, because their two constraint audits take about
+# 20 minutes after six timing runs. They start as soon as the partition's
+# final stage is written, with eight cores, so that the timing runs and then
+# both audits run at once.
+#
+# Synthesis and layout keep the thread counts of make signoff, because the
+# layout tool's results follow its thread count, and CI must build the
+# layout whose figures runs/signoff.csv records.
+CI_JOBS ?= 12
+CI_SYNTH_THREADS ?= $(SYNTH_THREADS)
+CI_PNR_THREADS ?= $(PNR_THREADS)
+CI_SIM_THREADS ?= 2
+CI_EQ_THREADS ?= 2
+CI_FUNCTION_CORES ?= 2
+CI_MUTANTS_CORES ?= 2
+CI_EARLY_CORES ?= 2
+CI_ROUTED_CORES ?= 8
+
+CI_LEVELS = partition top
+CI_FUNCTION = $(addprefix ci-function-,$(CI_LEVELS))
+CI_MUTANTS = $(addprefix ci-mutants-,$(CI_LEVELS))
+CI_EARLY = $(addprefix ci-early-,$(CI_LEVELS))
+CI_EQ = $(addprefix ci-eq-,$(CI_LEVELS))
+CI_ROUTED = $(addprefix ci-routed-,$(CI_LEVELS))
+
+# Run one sign-off group of one level, its part's name on every line:
+# $(call ci_signoff,LEVEL,PART,ARGUMENTS,CORES)
+define ci_signoff
+	@echo "ci: $(2) of pdm_$(1) started"
+	@start=$$(date +%s); set -o pipefail; \
+	  $(SIGNOFF) run signoff/pdm_$(1).toml $(3) -j $(4) --out build/signoff/pdm_$(1).$(2) 2>&1 \
+	    | sed -u 's/^/$(2) pdm_$(1): /'; \
+	  status=$$?; \
+	  echo "ci: $(2) of pdm_$(1) ended after $$(( $$(date +%s) - start )) s, exit status $$status"; \
+	  exit $$status
+endef
+
+# Sources
+$(CI_FUNCTION): ci-function-%:
+	$(call ci_signoff,$*,function,--only $(SIGNOFF_FUNCTION),$(CI_FUNCTION_CORES))
+
+$(CI_MUTANTS): ci-mutants-%:
+	$(call ci_signoff,$*,mutants,--only mutants,$(CI_MUTANTS_CORES))
+
+# Placed levels
+ci-early-partition: place-partition
+ci-early-top: place-top
+$(CI_EARLY): ci-early-%:
+	$(call ci_signoff,$*,early,--early $(PNR_DIR)/pdm_$*/place.def,$(CI_EARLY_CORES))
+
+# Routed levels, the top with the partition's views
+ci-routed-partition: final-partition
+ci-routed-top: final-top gds-partition
+$(CI_ROUTED): ci-routed-%:
+	$(call ci_signoff,$*,routed,--only $(SIGNOFF_ROUTED),$(CI_ROUTED_CORES))
+
+# Equivalence of the final netlists. Both sub-makes rewrite the synthesis
+# stamps, so the top's waits for the partition's.
+ci-eq-partition: final-partition
+	$(MAKE) eq-partition NETLIST=$(PNR_PART)/final.v
+
+ci-eq-top: final-top | ci-eq-partition
+	$(MAKE) eq-top NETLIST=$(PNR_TOP)/final.v
+
+# The sign-off runs of the sources read a final DEF where one exists. They
+# come first, so that make starts them before the layout writes one.
+CI_PARTS = $(CI_MUTANTS) $(CI_FUNCTION) signoff-lock unit model-test xprop-sim \
+  cells synth-partition synth-top cellrpt-partition cellrpt-top pnr check-floorplan scan-sim \
+  $(CI_EARLY) layout $(CI_EQ) $(CI_ROUTED) handoff-self-test stage-area-self-test
+
+.PHONY: ci ci-parts $(CI_FUNCTION) $(CI_MUTANTS) $(CI_EARLY) $(CI_EQ) $(CI_ROUTED)
+ci:
+	$(MAKE) -j $(CI_JOBS) --keep-going ci-parts SYNTH_THREADS=$(CI_SYNTH_THREADS) \
+	  PNR_THREADS=$(CI_PNR_THREADS) SIM_THREADS=$(CI_SIM_THREADS) EQ_THREADS=$(CI_EQ_THREADS)
+
+ci-parts: $(CI_PARTS)
