@@ -26,3 +26,14 @@ proc repair_extracted_timing {setup_margin hold_margin padding rules} {
 proc check_routed_wiring {} {
   return [check_wiring]
 }
+
+# Build clock trees from the approved buffers within a skew and slew bound,
+# with no copies of the clock gates; further options are OpenROAD's own
+proc build_clock_tree {buffers skew slew args} {
+  clock_tree_synthesis -buf_list $buffers -max_skew $skew -max_slew $slew -no_gate_clones {*}$args
+}
+
+# Check the routes against the router's rules, violations into a report
+proc check_routes {report} {
+  detailed_route -check_only -output_drc $report -verbose 0
+}
