@@ -17,8 +17,9 @@ proc need_file {path} {
   return $path
 }
 
-# Load the layout tool's hooks: hold repair, repair on extracted wires and
-# the wiring check, whose commands differ between tools
+# Load the layout tool's hooks: the clock tree, hold repair, repair on
+# extracted wires and the route and wiring checks, whose commands and
+# options differ between tools
 source [need_file [need_env PNR_HOOKS]]
 
 set design_name [need_env PNR_BLOCK]

@@ -167,7 +167,7 @@ proc count_lines {path pattern} {
 # Count the router's violations on the design as it stands
 proc count_route_violations {stage} {
   set report [file join $::out_dir reports $stage.drc.rpt]
-  detailed_route -check_only -output_drc $report -verbose 0
+  check_routes $report
   set count [count_lines $report "violation type:*"]
   puts "flow: $stage has $count router violations"
   return $count

@@ -113,7 +113,7 @@ report_time "clock trunk" $start
 # slew at TT for a 50 ps aim on M5 estimates, close to the 60 ps limit.
 set tree_skew 20
 set tree_slew 40
-clock_tree_synthesis -buf_list [tree_cells] -max_skew $tree_skew -max_slew $tree_slew -no_gate_clones \
+build_clock_tree [tree_cells] $tree_skew $tree_slew \
   -clk_nets [concat [lmap net [dict values $roots] {$net getName}] [list $register_clock]]
 report_cts -out_file [file join $out_dir reports clock.cts.rpt]
 
