@@ -3,33 +3,33 @@ pdm_partition,bench_cycles,4147
 pdm_partition,bench_steady_end_ns,2504
 pdm_partition,bench_steady_start_ns,1408
 pdm_partition,bench_symbols_per_cycle,12
-pdm_partition,cell_area_um2,11470.2
-pdm_partition,core_area_um2,19228.8
-pdm_partition,die_area_um2,19288
+pdm_partition,cell_area_um2,11356.1
+pdm_partition,core_area_um2,19579.6
+pdm_partition,die_area_um2,19639.2
 pdm_partition,excepted_endpoints,2008
 pdm_partition,exceptions,7
-pdm_partition,hold_slack_ns,0.012024
+pdm_partition,hold_slack_ns,0.008843
 pdm_partition,max_delays_ns,0.714
 pdm_partition,period_ns,0.714
-pdm_partition,power_mw,62.4729
-pdm_partition,setup_slack_ns,0.022079
+pdm_partition,power_mw,63.7175
+pdm_partition,setup_slack_ns,0.023931
 pdm_partition,synth_cells,68203
 pdm_partition,timed_endpoints,82436
-pdm_partition,wire_length_um,311530
+pdm_partition,wire_length_um,308494
 pdm_top,bench_cycles,4147
 pdm_top,bench_steady_end_ns,2504
 pdm_top,bench_steady_start_ns,1408
 pdm_top,bench_symbols_per_cycle,12
-pdm_top,cell_area_um2,1719.24
-pdm_top,core_area_um2,134439
-pdm_top,die_area_um2,134836
-pdm_top,excepted_endpoints,426
+pdm_top,cell_area_um2,1745.18
+pdm_top,core_area_um2,137226
+pdm_top,die_area_um2,137626
+pdm_top,excepted_endpoints,424
 pdm_top,exceptions,15
-pdm_top,hold_slack_ns,0.013031
+pdm_top,hold_slack_ns,0.019901
 pdm_top,max_delays_ns,0.714
 pdm_top,period_ns,0.714
-pdm_top,power_mw,381.311
-pdm_top,setup_slack_ns,0.026505
+pdm_top,power_mw,388.795
+pdm_top,setup_slack_ns,0.032016
 pdm_top,synth_cells,9907
-pdm_top,timed_endpoints,16981
-pdm_top,wire_length_um,182845
+pdm_top,timed_endpoints,16979
+pdm_top,wire_length_um,186918
