@@ -8,6 +8,12 @@ gave the cases S1 to S5. The table gives the fix now in the design and the
 test or run that covers it. Runs are those of the top-level testbench
 (``tb/pdm_tb.sv``, ``+test=NAME``), described in ``doc/verification.rst``.
 
+Release 1.0 covers every finding. Its ``make signoff`` run from a clean
+checkout (commit ``83ed528``) passed the sign-off command's bench check,
+which runs every testbench run named below, and the scan shift simulation,
+the floorplan check, flat timing and the IR-drop sum that the other rows
+name. No case is left uncovered.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 40 10 30 15
@@ -103,8 +109,8 @@ test or run that covers it. Runs are those of the top-level testbench
      - none as stated
      - Sign-off counts each hardened partition at the power of its own run,
        SRAMs included, and the bumps are given as pad-shaped sources.
-     - sign-off ``ir`` of the top and ``make ir-sum`` (not yet run: the
-       top's whole sign-off run is open)
+     - sign-off ``ir`` of the top and ``make ir-sum``, both run in
+       ``make signoff``
    * - S1
      - The commit bit travelled beside the block start of the input stream
        and reached the output crossbar about 77 cycles before the first

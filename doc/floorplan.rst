@@ -9,46 +9,81 @@ flow: every partition port sits on the edge that faces its neighbour, west and
 east pins of one signal stand at one height, and the top keeps its own logic
 in the two end regions and the north margin.
 
-The figures below come from the flow on the synthesized netlists of 63,711
-partition cells (14,175 flip-flops, two SRAMs) and 9,937 top cells. They are
-redone by the flow whenever the netlist changes, and the partition outline is
-pinned when the RTL is frozen. Timing that involves the SRAM rests on its
-typical-only model and is an estimate.
+The figures below come from the flow on the netlists of the RTL frozen at
+commit ``ee56602``: 68,205 partition cells (16,250 flip-flops, two SRAMs)
+and 9,913 top cells. Both outlines are pinned in the flow's settings
+(``pinned_outline`` in ``flow/pdm_partition/setup.tcl``, ``die_outline`` in
+``flow/pdm_top/setup.tcl``), so that a later synthesis cannot move what the
+chip's floorplan takes, and the floorplan check holds each placed layout to
+them. Timing that involves the SRAM rests on its typical-only model and is
+an estimate.
 
 Partition outline
 ~~~~~~~~~~~~~~~~~
 
-The outline holds the synthesized cell area, counted with every flip-flop
-already swapped for its scan twin, plus both SRAMs, at 62% utilization. The
-height is then the least whole number of rows for which the top, at exactly
-4:1, still leaves both end regions at least 25 um wide. The width follows from
-the area and is rounded up to whole sites. One row height stays free at the
-south and north edges, so that the outer supply rails lie inside the outline.
+The outline holds the final layout at the specification's 62% utilization.
+Utilization counts every cell over the core, the SRAMs and taps included,
+and leaves fill and decaps out. The area that layout adds was measured
+stage by stage with ``scripts/stage_area.py`` on the flow of commit
+``e267830`` (``runs/018-partition-utilization.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - area
+   * - cells of the frozen netlist, every flop as its scan twin
+     - 10,817 um2
+   * - SRAMs
+     - 722 um2
+   * - taps
+     - 79 um2
+   * - added at placement: port buffers, scan enable tree, setup repair, ties
+     - 319 um2 (2.9%)
+   * - added after placement: clock tree, hold buffers
+     - 220 um2 (2.0%)
+   * - final
+     - 12,158 um2
+   * - core at 62%
+     - 19,609 um2
+
+The height is then the least whole number of rows for which the top, at
+exactly 4:1, still leaves both end regions at least 25 um wide, so every
+micron of width costs 1.5 um of height. Each partition must also stand at a
+multiple of the 0.048 um M5 pitch, where the top's tracks meet its north
+pins, which holds when the partition pitch and the end region are whole
+multiples of it. The outline below meets all three, with one row height free
+at the south and north edges, so that the outer rails lie inside it.
 
 .. list-table::
    :header-rows: 1
 
    * - item
      - first figure
-     - now
-   * - cell area with scan flops
-     - 52,000 cells at about 0.15 um2
-     - 9,762 um2
-   * - SRAMs
-     - 2 x 16.72 x 21.6 um
-     - 722 um2
+     - pinned
    * - outline
      - 91.8 x 150.12 um
-     - 102.546 x 165.510 um
+     - 110.376 x 177.930 um, 19,639 um2 (at most 19,900)
    * - sites and rows
      - 1,700 by 556
-     - 1,899 by 611, plus one free row height at each of the south and north edges
+     - 2,044 by 657, plus one free row height at each of the south and north edges
+   * - core
+     -
+     - 19,580 um2
    * - aspect
      - about 1:1.6
      - 1:1.61
    * - utilization after placement
      -
-     - 64.2%
+     - 60.97% (60.5 to 63.5% allowed)
+   * - utilization of the final layout
+     -
+     - 62.09% (60.5 to 63.5% allowed)
+
+The netlist alone, at 62% after placement as the flow sized it before,
+would take 109.566 x 176.040 um. That outline ended at 63.82%, above the
+band, because the tree and the hold repair came on top
+(``runs/018-partition-utilization.rst``).
 
 Memories
 ^^^^^^^^
@@ -113,7 +148,7 @@ Partition power grid
      - 0.018 um rails along the rows
      - cell supply
    * - M5
-     - 0.12 um VDD and VSS straps, 5.4 um pitch, first pair 1.2 um from the west edge
+     - 0.12 um VDD and VSS straps, 5.4 um pitch, centred between the west and east edges (first pair at 1.032 um)
      - joins the rails to M6
    * - M5 over the SRAMs
      - 0.12 um straps at 2.16 um pitch
@@ -124,15 +159,21 @@ Partition power grid
 
 The M6 straps are the only supply pins. The grid builder also pins every rail
 and strap that touches the outline, and the flow removes those pins, so that
-the top feeds the partition on M6 alone. The west M5 straps start 1.2 um in
-from the edge to keep their vias clear of the M4 pins. Taps stand every 25 um
+the top feeds the partition on M6 alone. The M5 strap pairs are centred between
+the west and east edges with at least 0.5 um to spare at each, so that no
+strap and no via stack stands in a pin band, and the floorplan stops if any
+supply via or short supply shape lies within 0.4 um of either edge
+(``runs/019-floorplan-patches.rst``). Taps stand every 25 um
 in each row and at every row end, which keeps every cell within 24.9 um of a
 tap, the rows beside the SRAMs included.
 
 The partition's share of the IR drop is 0.8%. It is fed at all its M6 pins,
 so its drop is that of the M1 and M2 rails between M5 straps (about 0.4 mV)
 and of the M5 straps between M6 straps (about 1.2 mV), at the placed power
-estimate below. The total of 0.2% is a quarter of the share.
+estimate below. The total of 0.2% is a quarter of the share. The sign-off
+analysis of the final layout, with the centred straps and the SRAMs at 3 mW,
+reads 0.58% (4.1 mV at 63.7 mW, commit ``83ed528``), so the pinned outline
+keeps the partition within its share.
 
 Top outline
 ~~~~~~~~~~~
@@ -146,10 +187,10 @@ is left after six partitions and five channels.
 
    * - item
      - first figure
-     - now
+     - pinned
    * - partition height
      - 150.12 um
-     - 165.51 um
+     - 177.93 um
    * - south strip
      - 1.08 um
      - 1.08 um
@@ -158,17 +199,23 @@ is left after six partitions and five channels.
      - 6.48 um
    * - die
      - 630.72 x 157.68 um
-     - 692.28 x 173.07 um, exactly 4:1
+     - 741.96 x 185.49 um, exactly 4:1, 137,627 um2 (at most 139,000)
    * - channels
      - five of 5.4 um
      - five of 5.4 um
    * - end regions
      - 26.46 um each
-     - 25.002 um each
+     - 26.352 um each
 
 The partitions are found by their cell and placed in the order of the index
-in their instance names, ``u_part_0`` at the west end, at x = 25.002 +
-107.946 k um and y = 1.08 um, unmirrored and fixed.
+in their instance names, ``u_part_0`` at the west end, at x = 26.352 +
+115.776 k um and y = 1.08 um, unmirrored and fixed. Both 26.352 um and
+115.776 um are whole multiples of the 0.048 um M5 pitch (549 and 2,412), so
+every partition's north pins lie on the top's M5 tracks as placed. The
+floorplan then aligns every partition to those tracks, which moves nothing
+with these figures, and the floorplan check fails a partition off the pitch.
+The floorplan stops if the partition's outline gives a die other than the
+pinned one.
 
 The top's rows cover the two end regions to their full height and the north
 margin across the whole die. The channels and the south strip have no rows,
@@ -276,7 +323,7 @@ placement, because timing repair during placement buffered it with inverters
      - chains
      - order
    * - partition
-     - 16 of 885 or 886 flops
+     - 16 of 1,015 or 1,016 flops
      - ``scan_in[i]`` to ``scan_out[i]``, one horizontal band of flops each, west to east in columns
    * - top
      - 16, each through all partitions
@@ -301,7 +348,7 @@ and a ``scan_en`` that reaches every SE pin through buffers alone.
 Placed results
 ~~~~~~~~~~~~~~
 
-.. list-table::
+.. list-table:: After the placement stage, commit ``83ed528``
    :header-rows: 1
 
    * - level
@@ -309,28 +356,26 @@ Placed results
      - utilization
      - WNS at SS
      - TNS at SS
-     - global route overflow
+     - hold WNS at FF
    * - partition
-     - 69,854
-     - 64.2%
-     - -25.1 ps
-     - -242.8 ps
-     - 2 gcell edges, all with free tracks
+     - 74,620
+     - 60.97%
+     - 24.7 ps
+     - 0
+     - 26.3 ps
    * - top
-     - 14,928
-     - 14.8% of its own rows
-     - -108.5 ps
-     - -4,245 ps
-     - 20 gcell edges, all with free tracks
+     - 15,060
+     - 13.2% of its own rows
+     - 60.6 ps
+     - 0
+     - 28.8 ps
 
-Timing is read after placement with ideal clocks, the 5% derates and the
-setup uncertainty, before the clock tree and before timing repair. The 13
-failing partition registers are in the Stokes tracker, the rotators' sums and
-one estimator stage, with 450 to 540 ps of logic and 65 to 127 ps of wire in
-one cycle. All 14 failing top registers are reached from ``core_rst_n``,
-whose scan-mode bypass of the reset synchronizer is a path from the west pin
-to registers up to 680 um away under a bound of one cycle. Both are recorded
-in ``runs/``.
+Timing is read with ideal clocks, the 5% derates and the setup uncertainty,
+after the placement stage's own repair and before the clock tree. Before
+the RTL was pipelined and the reset bypass was moved, the placed partition
+missed on 13 registers in the Stokes tracker, the rotators' sums and one
+estimator stage, and the top on 14 registers reached from ``core_rst_n``
+(``runs/table.rst``).
 
 Clock tree and routing
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -373,31 +418,32 @@ nearest match at SS and FF (``runs/017-top-signoff.rst``). ``reg_clk`` is delaye
 to about the same latency, because both clocks run in phase in ``shift``.
 ``runs/010-top-clock-trunk.rst`` gives the derivation.
 
-.. list-table:: Mean clock latency on the final top, extracted (commit ``e4af5f4``)
+.. list-table:: Mean clock latency on the final top, extracted (commit ``83ed528``)
    :header-rows: 1
 
    * - sinks
      - SS
      - FF
    * - flops of partitions 0 to 5
-     - 572.3 to 581.0 ps
-     - 352.8 to 365.0 ps
+     - 534.0 to 544.8 ps
+     - 334.1 to 340.8 ps
    * - west end registers
-     - 585.5 ps
-     - 350.3 ps
+     - 541.0 ps
+     - 338.7 ps
    * - east end registers
-     - 587.4 ps
-     - 346.7 ps
+     - 528.4 ps
+     - 315.6 ps
    * - ``reg_clk`` registers
-     - 654.5 ps
-     - 350.4 ps
+     - 625.5 ps
+     - 334.7 ps
 
 Partitions route signals on M2 to M6 with pin access on M1, and the top on
 M2 to M7, with the clock nets above the leaves on M4 and higher. Each level
 is routed globally, repaired on the global routes and routed in detail. The ECO stage
 extracts the routed wires with the platform's rules, with the kit's via
 resistances on the cut layers, and repairs what they still miss. The
-partition's ECO aims for 10 ps of hold; the top's aims for 20 ps of setup
+partition's ECO aims for 10 ps of hold at the ends that miss it and pads
+no others (``runs/018-partition-utilization.rst``); the top's aims for 20 ps of setup
 and hold, because at FF the sign-off timing read the top's port paths 11 to
 16 ps worse than the flow does, and flat timing, which counts the
 partitions' flops into the ports' reference, read its demapper outputs up
@@ -414,13 +460,6 @@ left out (``make abstract-partition abstract-top``). ``make handoff``
 collects each level's GDS, LEF, Liberty views, final netlist, SPEF,
 constraints and cell report into ``build/handoff``.
 
-Two stages work around the floorplan until it changes. The top's clock
-stage moves each partition by less than 0.048 um onto the top's M5 tracks,
-where the router can reach its north pins
-(``runs/011-partition-pins-off-track.rst``), and the partition's routing
-stage takes out the supply straps and vias that stand in its west and east
-pin bands (``runs/012-east-pin-band-straps.rst``).
-
 .. list-table:: Routed results
    :header-rows: 1
 
@@ -432,31 +471,28 @@ pin bands (``runs/012-east-pin-band-straps.rst``).
      - global route overflow
      - router violations
    * - partition
-     - 78,521
-     - 63.8%
-     - 14.8 ps
-     - 12.4 ps
+     - 76,699
+     - 62.09%
+     - 17.9 ps
+     - 10.0 ps
      - none
      - 0
    * - top
-     - 17,810
-     - 87.4% with the partitions
-     - 20.4 ps
-     - 16.7 ps
-     - 4 gcell edges, one track each, in the east end region; routed clean
+     - 18,223
+     - 87.2% with the partitions
+     - 20.1 ps
+     - 21.0 ps
+     - 10 gcell edges, in the end regions; routed clean
      - 0
 
 The slacks are the flow's, on extracted wires over both modes, on the
 netlists of 68,205 partition cells and 9,913 top cells, from ``make layout``
-at commit ``e4af5f4``. The sign-off command's whole runs on these layouts
-are in ``runs/016-partition-signoff.rst`` and ``runs/017-top-signoff.rst``.
-Slack that rests on the SRAM's typical-only model is an estimate. The
-partition's final utilization, 63.8%, is 0.3 points above the band that the
-level report allows around the specification's 62%, and is listed in
-``signoff/pending``; placed, it is 62.1%.
+at commit ``83ed528``. The sign-off command's whole runs on these layouts are
+recorded in ``runs/signoff.csv``. Slack that rests on the SRAM's typical-only
+model is an estimate.
 
-On 8 threads ``make layout`` took 6 minutes 12 seconds of wall time with
-the netlists in place, of which the two GDS merges took 93 seconds.
+On 8 threads ``make layout`` took 9 minutes 26 seconds of wall time with
+the netlists in place, of which the two GDS merges took 115 seconds.
 
 .. list-table:: Wall time of each stage
    :header-rows: 1
@@ -465,17 +501,17 @@ the netlists in place, of which the two GDS merges took 93 seconds.
      - partition
      - top
    * - clock
-     - 35 s
-     - 63 s
+     - 48 s
+     - 102 s
    * - route
-     - 31 s
-     - 18 s
+     - 42 s
+     - 42 s
    * - eco
-     - 25 s
-     - 24 s
+     - 36 s
+     - 54 s
    * - final
-     - 14 s
-     - 6 s
+     - 18 s
+     - 12 s
    * - GDS
      - 53 s
-     - 40 s
+     - 62 s

@@ -1,11 +1,13 @@
 Runs
 ====
 
-Every run below was made with the layout flow at 8 threads, read at SS with
-ideal clocks, the 5% derates and the setup uncertainty. None is routed yet,
-so no run has a DRC count. Overflow is that of a global route made after
-placement as a probe. Area is the standard-cell area after placement, with
-the utilization of the partition core or of the top's own rows.
+Every run below was made with the layout flow at 8 threads. Runs 001 to
+008 stop at placement and are read at SS with ideal clocks, the 5% derates
+and the setup uncertainty. Their overflow is that of a global route made
+after placement as a probe, they have no DRC count, and their area is the
+standard-cell area after placement, with the utilization of the partition
+core or of the top's own rows. From run 009 on, the runs are routed; the
+note below the table gives how those are read.
 
 .. list-table::
    :header-rows: 1
@@ -199,7 +201,43 @@ the utilization of the partition core or of the top's own rows.
      - 4 edges, one track each
      - 0
      - 87.4% with partitions
-   * - present flow (commit ``e4af5f4``), routed
+   * - 018, pinned outline, hold padding on (commit ``7b2e5f6``)
+     - partition, 68,205 cells
+     - final
+     - 16.1 ps
+     - 0
+     - 14.3 ps
+     - none
+     - 0
+     - 62.6% after the ECO
+   * - 018 and 019, pinned outline, patches in the floorplan (commit ``7b2e5f6``)
+     - top, 9,913 cells
+     - final
+     - 32.3 ps
+     - 0
+     - 21.7 ps
+     - not recorded
+     - 0
+     - 87.2% with partitions
+   * - present flow (commit ``83ed528``, ``make signoff`` from a clean clone)
+     - partition, 68,205 cells
+     - final
+     - 17.9 ps (sign-off 23.9 ps)
+     - 0
+     - 10.0 ps (sign-off 8.8 ps)
+     - none
+     - 0
+     - 11,356 um2, 62.09%
+   * - present flow (commit ``83ed528``, ``make signoff`` from a clean clone)
+     - top, 9,913 cells
+     - final
+     - 20.1 ps (sign-off 32.0 ps, flat 13.5 ps)
+     - 0
+     - 21.0 ps (sign-off 19.9 ps, flat 10.1 ps)
+     - 10 edges
+     - 0
+     - 1,745 um2, 87.2% with partitions
+   * - commit ``e4af5f4``, routed
      - partition, 68,205 cells
      - final
      - 14.8 ps (sign-off 22.1 ps)
@@ -208,7 +246,7 @@ the utilization of the partition core or of the top's own rows.
      - none
      - 0
      - 11,470 um2, 63.8%
-   * - present flow (commit ``e4af5f4``), routed
+   * - commit ``e4af5f4``, routed
      - top, 9,913 cells
      - final
      - 20.4 ps (sign-off 26.5 ps, flat 14.8 ps)
@@ -237,7 +275,8 @@ From run 009 on, the runs are routed. Their slacks are the flow's, on
 extracted wires, over ``func`` and ``shift`` at SS for setup and FF for
 hold, with the sign-off figure beside it where the sign-off groups or whole
 runs were made (``014-signoff-groups.rst``, ``016-partition-signoff.rst``,
-``017-top-signoff.rst``), and the flat timing figure where it was run.
+``017-top-signoff.rst``, ``020-clean-signoff.rst``), and the flat timing
+figure where it was run.
 Overflow is that of the last global route before detailed routing, and the
 DRC count is the router's. Area is the standard-cell area before fill, as
 the sign-off command's placement check reads it.
