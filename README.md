@@ -10,52 +10,73 @@ copies of one hardened partition, `pdm_partition`, in a single row.
 
 ![Routed top level, metals M2 to M5: six partitions in a row between the west and east end regions, each with its two SRAMs at the south edge](doc/images/pdm_top.png)
 
-Both levels pass the sign-off command's whole run: **SIGNOFF PASS** for
-`pdm_partition` (28 checks) and for `pdm_top` (29 checks, with the levels
-check), on the layout of commit `e4af5f4`. The design is **not yet signed
-off**, because one of the project's own checks fails: the level report
-holds the partition's final utilization, 63.82%, to a band of 60.5 to 63.5%
-around the specification's 62% (62.1% placed). That miss is listed in
-`signoff/pending`; see [Status](#status).
+## Release 1.0
+
+Release 1.0 is commit `f80b24b`. Its RTL (frozen at `ee56602`),
+constraints and flow are those of commit `83ed528`, whose `make signoff`
+from a clean clone with an empty build folder passed every part (S): both
+levels **SIGNOFF PASS**, the outline goals included, and every check of the
+project's own. The release commit adds the record of that run; the layout
+that it builds is the same, bit for bit. The commits after it change
+documents and the header text of the hand-off constraints only.
+
+| level | `make signoff` (S), commit `83ed528` | release bars (R), commit `f80b24b` |
+|---|---|---|
+| `pdm_partition` | SIGNOFF PASS, 27 checks | not yet run |
+| `pdm_top` | SIGNOFF PASS, 28 checks with `levels` and `goals` | not yet run |
+| scan shift, four-state, flat timing, level reports, IR sum | all pass | not yet run |
+
+Nothing is listed in `signoff/pending`. The open items, none of which the
+sign-off command or the project's checks fail, are under [Status](#status).
+
+`make handoff` rebuilds the views that chip integration takes into
+`build/handoff/LEVEL/`: the GDS, the abstract LEF, Liberty at SS, TT and FF,
+the final netlist, SPEF at SS, TT and FF, stand-alone constraints for each
+mode and corner, the cell-list and Vt report, the top's timing read with the
+partition's views against flat timing, and a manifest of hashes. It checks
+each abstract against its layout and each constraint file against the
+project's constraints. [doc/integration.rst](doc/integration.rst) is the
+guide for the engineer who places the block in the chip.
 
 ## Targets and results
 
-Each figure names the run that made it, and the runs name their commits
-below the table. Timing is read with the 5% derate and the uncertainties of
-the specification. Figures that involve the SRAM rest on its typical-only
-timing model and are estimates.
+Each figure names the run that made it; the runs are listed below the
+table. Timing is read with the 5% derate and the uncertainties of the
+specification. Figures that involve the SRAM rest on its typical-only timing
+model and are estimates.
 
 | target | specification | `pdm_partition` | `pdm_top` | source |
 |---|---|---|---|---|
-| setup at SS, 0.63 V, 100 C, 5% OCV, 21 ps | met at 714 ps | +14.8 ps (sign-off +22.1 ps) | +20.4 ps (sign-off +26.5 ps) | flow, final stage (A); sign-off (E, F) |
-| hold at FF, 5% OCV, 8 ps | met | +12.4 ps (sign-off +12.0 ps) | +16.7 ps (sign-off +13.0 ps) | flow, final stage (A); sign-off (E, F) |
-| flat timing of both levels together, both modes, SS, FF and TT | met | setup +14.8 ps, hold +12.4 ps | (same run) | `make flat-timing` (A) |
+| setup at SS, 0.63 V, 100 C, 5% OCV, 21 ps | met at 714 ps | +17.9 ps (sign-off +23.9 ps) | +20.1 ps (sign-off +32.0 ps) | flow, final stage (A); sign-off (S) |
+| hold at FF, 5% OCV, 8 ps | met | +10.0 ps (sign-off +8.8 ps) | +21.0 ps (sign-off +19.9 ps) | flow, final stage (A); sign-off (S) |
+| flat timing of both levels together, both modes, SS, FF and TT | met | setup +13.5 ps, hold +10.1 ps | (same run) | `make flat-timing` (S) |
 | router violations | 0 | 0 | 0 | flow, final stage (A) |
-| throughput | 12 symbols per cycle | 12.000 | 12.000 | testbench run `workload` (C) |
-| cells (estimate 52,000 and 25,000) | at most 104,000 and 50,000 | 68,205 | 9,913 own; 418,733 at all levels, fill included | synthesis (C); sign-off (F) |
-| off-list instances | 0 | 0 | 0 | cell report, synthesis and final (A) |
-| SLVT share of instances | at most 28% | 13.8% synthesized, 12.9% final | 2.5% synthesized, 1.3% final | cell report (C), level report (A) |
-| partition utilization | 62% | 62.1% placed, **63.82% final (listed miss)** | | floorplan check, level report (A) |
-| outline | 4:1, east-west | 109.566 x 176.040 um | 734.400 x 183.600 um, 4.0000:1 | floorplan check (A) |
-| channels between partitions | at most 10 um | | 5.39 um | level report (A) |
-| end regions | at least 25 um | | 25.002 um each | floorplan check (A) |
-| port registers off the mean clock arrival | at most 30 ps | 15.4 ps | 15.8 ps | sign-off `clocks` (E, F) |
-| clock-pin slew at TT | at most 60 ps | 48.2 ps | 30.1 ps | sign-off `clocks` (E, F) |
+| throughput | 12 symbols per cycle | 12.000 | 12.000 | testbench run `workload` (S) |
+| cells (estimate 52,000 and 25,000) | at most 104,000 and 50,000 | 68,205 | 9,913 own; 418,733 at all levels, fill included | synthesis (S); sign-off (S) |
+| off-list instances | 0 | 0 | 0 | cell report, synthesis and final (S) |
+| SLVT share of instances | at most 28% | 13.8% synthesized, 14.2% final | 2.7% synthesized, 1.6% final | cell report, level report (S) |
+| partition utilization | 62% | 60.97% placed, **62.09%** final (60.5 to 63.5% allowed) | | floorplan check, level report (S) |
+| outline | 4:1, east-west; at most 19,900 and 139,000 um2 | 110.376 x 177.930 um, 19,639 um2 | 741.960 x 185.490 um, 4.0000:1, 137,627 um2 | floorplan check (S); sign-off goals (S) |
+| channels between partitions | at most 10 um | | 5.40 um | level report (S) |
+| end regions | at least 25 um | | 26.352 um each | floorplan check (S) |
+| port registers off the mean clock arrival | at most 30 ps | 11.1 ps | 22.1 ps | sign-off `clocks` (S) |
+| clock-pin slew at TT | at most 60 ps | 42.0 ps | 29.8 ps | sign-off `clocks` (S) |
 | tracking loop | at most 13 cycles to the updated normal | 11 edges from the west pins | | `rtl/pdm_pkg.sv`, tracker unit test |
-| static IR drop, SRAMs at 3 mW | 0.8% partition, 2.2% top, 3% in all | 0.77% (5.4 mV at 62.5 mW) | 1.86% (13.0 mV at 381.3 mW); both levels 2.63% | sign-off `ir` (E, F); `make ir-sum` (A) |
-| DRC, LVS | no error beyond a stock block's | pass | pass | sign-off `drc`, `lvs` (E, F) |
-| whole sign-off run | SIGNOFF PASS | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 29 checks | sign-off (E, F) |
-| mutants | 26 of 30, 14 of 20 | 29 of 30, 17 of 20 | 30 of 30, 19 of 20 | sign-off `mutants` (C, F) |
-| coverage | 90% of lines and branches | 99.8% lines, 95.9% branches | 99.6% lines, 96.8% branches | sign-off `coverage` (E, F) |
+| static IR drop, SRAMs at 3 mW | 0.8% partition, 2.2% top, 3% in all | 0.58% (4.1 mV at 63.7 mW) | 0.89% (6.2 mV at 388.8 mW); both levels 1.47% on VDD, 1.32% on VSS | sign-off `ir` (S); `make ir-sum` (S) |
+| DRC, LVS | no error beyond a stock block's | pass | pass | sign-off `drc`, `lvs` (S) |
+| whole sign-off run | SIGNOFF PASS | SIGNOFF PASS, 27 checks | SIGNOFF PASS, 28 checks with levels and goals | sign-off (S) |
+| mutants | 26 of 30, 14 of 20 | 29 of 30, 17 of 20 | 30 of 30, 19 of 20 | sign-off `mutants` (S) |
+| coverage | 90% of lines and branches | 99.8% lines, 95.9% branches | 99.6% lines, 96.8% branches | sign-off `coverage` (S) |
 
-Runs: (A) `make layout` on commit `e4af5f4` (RTL `ee56602`), with `make
-flat-timing level-report ir-sum` on that build; the partition's layout is
-the same, bit for bit, as at commit `5c57e00`; (C) synthesis and the
-testbench on RTL `ee56602`; (E) the whole sign-off run of `pdm_partition`
-on the layout of (A), with `--record`; (F) the whole sign-off run of
-`pdm_top` on the layout of (A), with `--record`, and with the top's scan
-entry in `signoff/pdm_top.toml` as committed after `e4af5f4`
-(`runs/017-top-signoff.rst`). (E) and (F) are in `runs/signoff.csv`.
+Runs: (S) `make signoff SIGNOFF_FLAGS=--record` from a clean clone of commit
+`83ed528` with an empty build folder and an empty HOME, which synthesized
+both levels (RTL frozen at `ee56602`), laid them out, ran both whole sign-off
+runs (recorded in `runs/signoff.csv`), the scan shift simulation on the
+final netlists, the four-state check, flat timing, the level reports and the
+IR-drop sum; the run took 1 hour 52 minutes (`runs/020-clean-signoff.rst`). (A) the flow's own reports of the layout that (S)
+built. (R) `make signoff SIGNOFF_FLAGS=--release` from a
+clean clone of commit `f80b24b`, which applies the release bars and compares
+every figure with the record of (S).
 
 ## Status
 
@@ -68,36 +89,41 @@ Closed:
   mutants above their bars at both levels;
 - constraints of both levels in both modes, approved cell list, synthesis and
   equivalence of the synthesized, placed and final netlists against the RTL;
-- layout flow of both levels from floorplan to GDS, with scan chains stitched
-  by location, clock trees, routing and an ECO stage;
-- the whole sign-off run of each level: SIGNOFF PASS at both;
-- the project's own checks: scan shift simulation through every chain at the
-  top with a capture between two loads, four-state check after reset, flat
-  timing across the hierarchy, cell-list and Vt report, and the IR-drop sum
-  over both levels;
-- hand-off views of both levels (`make handoff`): GDS, LEF, Liberty at SS,
-  TT and FF, final netlist, SPEF, constraints of both modes and the cell
-  report, with a manifest of hashes.
+- layout flow of both levels from floorplan to GDS, with both outlines pinned
+  in the floorplan settings, scan chains stitched by location, clock trees,
+  routing and an ECO stage, and no floorplan patch in a later stage
+  (`runs/019-floorplan-patches.rst`);
+- the partition's final utilization, 62.09% against the band of 60.5 to 63.5%
+  (`runs/018-partition-utilization.rst`);
+- one `make signoff` from a clean checkout, both levels SIGNOFF PASS with the
+  outline goals, and every project check passing (S);
+- hand-off views of both levels and the integration notes
+  (`doc/integration.rst`, `make handoff`).
 
 Open:
 
-- the partition's final utilization, 63.82% against the level report's band
-  of 60.5 to 63.5% (placed 62.1%; the clock tree, hold repair and ECO add
-  1.7 points), listed in `signoff/pending`; until it is closed the design is
-  not signed off;
-- `make signoff` as one command from a clean checkout has not been run; its
-  parts (`make layout`, both whole runs, the scan, four-state, flat timing,
-  level and IR-sum checks) were run one by one on one build of commit
-  `e4af5f4`;
-- the sign-off command's DRC deck ran on the windows that it draws: 40 of
-  the partition's 198 and 282 of the top's 1,406;
-- two floorplan fixes stand as patches in later stages: the partitions'
-  pitch on the top's M5 track grid (`runs/011-partition-pins-off-track.rst`)
-  and the supply straps in the partition's east pin band
-  (`runs/012-east-pin-band-straps.rst`).
-
-`make signoff` rebuilds every level from a clean checkout to GDS and runs the
-sign-off command and the project's own checks. It runs outside CI.
+- the sign-off command's DRC deck ran on the windows that it draws: 44 of
+  the partition's 216 and 285 of the top's 1,425;
+- figures that rest on the SRAM (`fakeram7_128x64`) are estimates, because
+  its timing model is typical-only and its power is the specification's
+  3 mW; the GDS holds it as an empty cell for the chip's merge;
+- the partition's timing views are written in `func` with `part_index`
+  free: they carry no arcs from `scan_en` or through the reset bypass of
+  `scan_mode`, so shift timing into a partition is seen in flat timing
+  alone, and they read bus slots that a copy never selects, up to 80 ps
+  pessimistic; on selected slots views and flat timing still differ by up
+  to 5.1 ps, a residue that was measured but not traced
+  (`doc/integration.rst`, "Timing views against flat timing");
+- the hand-off SPEF is the flow's extraction, whose capacitance on the top's
+  nets reads 15% higher per net on average (5.6% in total) than the sign-off
+  command's own (`doc/integration.rst`, "Views");
+- two further hold savings were measured on an earlier layout and not
+  taken: stitching the chains again by clock leaf after the tree, and
+  splitting the port hold budget between the two ends of a channel
+  (`runs/018-partition-utilization.rst`);
+- the layout tool's options in the flow scripts were checked against
+  OpenROAD's help by script; options of commands that the check could not
+  parse (for example those inside other commands' arguments) were not.
 
 ## Using the repository
 
@@ -105,16 +131,29 @@ The test command is
 
     make ci
 
-which `.ci/run` calls after installing what it needs. It runs the unit tests,
-the model checks, the sign-off command's source checks (`lock`, `design`,
-`bench`, `coverage`, `mutants`), the four-state check, synthesis, the
-cell-list report, the layout flow of both levels to GDS, the floorplan and
-scan check, the scan shift simulation, the sign-off command's early checks on
-both placed layouts, the equivalence proof of both final netlists against
-the RTL and the sign-off command's routing, grid, macro and timing groups on
-both routed levels. `build/` is a link to a folder of your
-choice (for example under /var/cache); every stage reruns only when the
-content of its inputs changes.
+which `.ci/run` calls after installing what it needs. CI runs on a clean
+checkout with an empty HOME. `.ci/run` removes `build/` (a link is removed,
+not the folder that it points to) and runs `make ci` into an empty folder,
+so every level is built afresh on every run. `make ci` runs its parts side
+by side in one `make -j 12 --keep-going`: the sign-off command's source
+checks (`lock`, `design`, `bench`, `coverage`) and mutants of each level
+start with the unit tests, the model checks, the four-state check, the
+cell-list report and synthesis; each level's early sign-off checks start
+once it is placed, and its routed groups (routing, grid, macros and timing)
+and the equivalence proof of its final netlist start once its final stage is
+written. The layout flow, the floorplan and scan check, the scan shift
+simulation and the hand-off checks' own cases run beside them. Every part
+runs at a fixed thread count (the `CI_*` variables of the Makefile), and
+synthesis and layout keep those of `make signoff`, so that CI builds the
+layout whose figures the record holds. A failure in any part fails CI once
+the other parts have ended, and the end of the log names the failed parts
+and checks. On a clean clone of commit `1d1ede8` with an empty HOME, CI passed in
+34 minutes, measured while `make signoff` (S) ran on the same machine with
+8 cores.
+
+For your own builds, make `build/` a link to a folder of your choice (for
+example under /var/cache); every stage then reruns only when the content of
+its inputs changes.
 
 | target | result |
 |---|---|
@@ -123,17 +162,18 @@ content of its inputs changes.
 | `make synth-partition synth-top` | netlists in `build/syn/LEVEL/` |
 | `make layout` | both levels from the netlists to GDS, with the partition's views, in `build/pnr/LEVEL/` |
 | `make check-floorplan` | floorplan and scan check of both placed levels |
+| `make stage-area` | standard-cell area that each layout stage adds to the partition, by class |
 | `make signoff-function signoff-early` | sign-off command, source and early checks |
 | `make eq-final` | equivalence of both final netlists against the RTL |
 | `make scan-sim xprop-sim flat-timing level-report ir-sum` | the project's own checks |
-| `make signoff` | the whole sign-off of both levels and the project's own checks |
+| `make signoff` | both whole sign-off runs and the project's own checks; `SIGNOFF_FLAGS=--record` or `--release` |
 | `make handoff` | the hand-off views of both levels in `build/handoff/` |
 
 The project needs the machine's sign-off command `signoff`, and the synthesis,
 layout, simulation and equivalence tools named in [tools/README.rst](tools/README.rst),
 which also says which tool runs each step. Verilator, OpenROAD (pictures only),
-Python 3 with NumPy, and the ASAP7 platform of OpenROAD-flow-scripts under
-`$FLOW_HOME` are used as installed.
+KLayout (the GDS merge), Python 3 with NumPy, and the ASAP7 platform of
+OpenROAD-flow-scripts under `$FLOW_HOME` are used as installed.
 
 ## Documents
 
@@ -141,6 +181,7 @@ Python 3 with NumPy, and the ASAP7 platform of OpenROAD-flow-scripts under
 |---|---|
 | [doc/plan.rst](doc/plan.rst) | the specification: structure, arithmetic, timing, constraints, floorplan, clocking and power |
 | [doc/interface.rst](doc/interface.rst) | ports, registers, bus and chain formats, resets and the outcome of requests that meet |
+| [doc/integration.rst](doc/integration.rst) | for the chip's integration: outlines, pins, budgets, clocks, supply, scan and the hand-off views |
 | [doc/design_review.rst](doc/design_review.rst) | review findings, their fixes and the tests that cover them |
 | [doc/verification.rst](doc/verification.rst) | the testbench runs and what each checks |
 | [runs/table.rst](runs/table.rst) | the layout runs and the records of those that decided something |
