@@ -199,7 +199,7 @@ is left after six partitions and five channels.
      - 6.48 um
    * - die
      - 630.72 x 157.68 um
-     - 741.96 x 185.49 um, exactly 4:1, 137,627 um2 (at most 139,000)
+     - 741.96 x 185.49 um, exactly 4:1, 137,626 um2 (at most 139,000)
    * - channels
      - five of 5.4 um
      - five of 5.4 um

@@ -56,7 +56,7 @@ model and are estimates.
 | off-list instances | 0 | 0 | 0 | cell report, synthesis and final (S) |
 | SLVT share of instances | at most 28% | 13.8% synthesized, 14.2% final | 2.7% synthesized, 1.6% final | cell report, level report (S) |
 | partition utilization | 62% | 60.97% placed, **62.09%** final (60.5 to 63.5% allowed) | | floorplan check, level report (S) |
-| outline | 4:1, east-west; at most 19,900 and 139,000 um2 | 110.376 x 177.930 um, 19,639 um2 | 741.960 x 185.490 um, 4.0000:1, 137,627 um2 | floorplan check (S); sign-off goals (S) |
+| outline | 4:1, east-west; at most 19,900 and 139,000 um2 | 110.376 x 177.930 um, 19,639 um2 | 741.960 x 185.490 um, 4.0000:1, 137,626 um2 | floorplan check (S); sign-off goals (S) |
 | channels between partitions | at most 10 um | | 5.40 um | level report (S) |
 | end regions | at least 25 um | | 26.352 um each | floorplan check (S) |
 | port registers off the mean clock arrival | at most 30 ps | 11.1 ps | 22.1 ps | sign-off `clocks` (S) |
@@ -147,9 +147,9 @@ runs at a fixed thread count (the `CI_*` variables of the Makefile), and
 synthesis and layout keep those of `make signoff`, so that CI builds the
 layout whose figures the record holds. A failure in any part fails CI once
 the other parts have ended, and the end of the log names the failed parts
-and checks. On a clean clone of commit `1d1ede8` with an empty HOME, CI passed in
-34 minutes, measured while `make signoff` (S) ran on the same machine with
-8 cores.
+and checks. On a clean clone of commit `be9a557` with an empty HOME, CI passed in
+37 minutes, measured while the release run (R) shared the machine with
+8 cores; at commit `1d1ede8`, beside (S), it took 34.
 
 For your own builds, make `build/` a link to a folder of your choice (for
 example under /var/cache); every stage then reruns only when the content of
