@@ -77,9 +77,10 @@ signoff: layout
 	echo "signoff: every part passed"
 
 # Hand-off views of both levels for the chip's integration: GDS, abstract
-# LEF, Liberty and extracted SPEF at each corner, final netlist, stand-alone
-# constraints of each mode and corner, the cell-list and Vt report, the
-# comparison of the top's timing views with flat timing, and a manifest
+# LEF, final netlist, extracted SPEF at each corner and its comparison with
+# the sign-off runs' extraction, Liberty views and stand-alone constraints of
+# each mode and corner, the cell-list and Vt report, the comparison of the
+# top's timing views with flat timing, and a manifest
 include tools/handoff.mk
 
 HANDOFF_DIR ?= build/handoff
@@ -89,6 +90,12 @@ HANDOFF_MODES ?= func shift
 HANDOFF_VIEW_CORNERS ?= ss ff
 HANDOFF_KIT ?= $(FLOW_HOME)/platforms/asap7
 HANDOFF_SRAM_VIEWS ?= $(HANDOFF_KIT)/lef/fakeram7_128x64.lef $(HANDOFF_KIT)/lib/NLDM/fakeram7_128x64.lib
+# The sign-off runs whose extraction the hand-off SPEF must equal
+HANDOFF_SIGNOFF_DIR ?= build/signoff
+
+# The hand-off SPEF is extracted in OpenROAD, the extractor of the sign-off runs
+OPENROAD ?= openroad
+EXTRACT_THREADS ?= 1
 
 # Goals that write the final layouts and views; empty to take the files as they are
 HANDOFF_GOALS ?= layout abstract-top
@@ -101,32 +108,80 @@ HANDOFF_EDGES_pdm_top := --aspect 4 --edge 'chn_*=south' --edge 'dmp_*=north' --
   --edge reg_clk=west --edge core_rst_n=west --edge reg_rst_n=west --edge 'csr_*=west' \
   --edge scan_en=west --edge scan_mode=west --edge 'scan_in*=west' --edge 'scan_out*=east'
 
-handoff_partition_lib_pdm_partition :=
-handoff_partition_lib_pdm_top := PNR_PARTITION_LIB=$(PNR_PART)/pdm_partition_CORNER.lib
+# Arcs that each mode's views must and must not hold. scan_en is held at 0 in
+# func and free in shift, and scan_mode is held in both. In shift every scan
+# and reset input has setup and hold, with the reset bypass open; in func the
+# top's scan and reset inputs are asynchronous, bounded by a maximum delay
+# alone, while the partition's are timed against core_clk.
+HANDOFF_ARCS_common := --arcs 'scan_out*=rising_edge' --arcs 'scan_mode=none' \
+  --arcs 'core_clk=min_clock_tree_path,max_clock_tree_path'
+HANDOFF_ARCS_pdm_partition_func := --arcs 'scan_en=none' \
+  --arcs 'scan_in*=setup_rising,hold_rising' --arcs 'core_rst_n=setup_rising,hold_rising'
+HANDOFF_ARCS_pdm_partition_shift := --arcs 'scan_en=setup_rising,hold_rising' \
+  --arcs 'scan_in*=setup_rising,hold_rising' --arcs 'core_rst_n=setup_rising,hold_rising'
+HANDOFF_ARCS_pdm_top_func := --arcs 'scan_en=none' --arcs 'reg_clk=min_clock_tree_path,max_clock_tree_path' \
+  --arcs 'scan_in*=setup_rising' --arcs '*_rst_n=setup_rising'
+HANDOFF_ARCS_pdm_top_shift := --arcs 'scan_en=setup_rising,hold_rising' \
+  --arcs 'reg_clk=min_clock_tree_path,max_clock_tree_path' \
+  --arcs 'scan_in*=setup_rising,hold_rising' --arcs '*_rst_n=setup_rising,hold_rising'
+
+# The partition's views of a mode, CORNER left for the session to fill
+handoff_partition_lib = PNR_PARTITION_LIB=$(HANDOFF_DIR)/pdm_partition/pdm_partition_$(1)_CORNER.lib
+handoff_partition_lef_pdm_partition :=
+handoff_partition_lef_pdm_top := PNR_PARTITION_LEF=$(PNR_PART)/pdm_partition.lef
 
 .PHONY: handoff handoff-self-test
 handoff: $(HANDOFF_GOALS)
 	rm -rf $(HANDOFF_DIR) $(HANDOFF_WORK)
 	@set -e; $(foreach level,pdm_partition pdm_top,\
 	  out=$(HANDOFF_DIR)/$(level); src=$(PNR_DIR)/$(level); mkdir -p $$out $(HANDOFF_WORK)/$(level); \
-	  echo "handoff: $(level) GDS, LEF, Liberty and netlist"; \
+	  echo "handoff: $(level) GDS, LEF and netlist"; \
 	  cp $$src/final.gds $$out/$(level).gds; \
 	  cp $$src/$(level).lef $$out/$(level).lef; \
-	  for corner in $(HANDOFF_CORNERS); do cp $$src/$(level)_$$corner.lib $$out/; done; \
 	  cp $$src/final.v $$out/$(level).v;)
 	@set -e; $(foreach level,pdm_partition pdm_top,\
 	  work=$(HANDOFF_WORK)/$(level); \
 	  echo "handoff: $(level) extraction at $(HANDOFF_CORNERS)"; \
-	  FLOW_HOME=$(FLOW_HOME) PNR_BLOCK=$(level) PNR_OUT=$$work HANDOFF_ODB=$(PNR_DIR)/$(level)/final.odb \
-	    HANDOFF_CORNERS="$(HANDOFF_CORNERS)" $(call handoff_session,$$work/extract.log,scripts/extract_corners.tcl,^extract: $(level)); \
+	  FLOW_HOME=$(FLOW_HOME) PNR_BLOCK=$(level) PNR_OUT=$$work EXTRACT_DEF=$(PNR_DIR)/$(level)/final.def \
+	    $(handoff_partition_lef_$(level)) HANDOFF_CORNERS="$(HANDOFF_CORNERS)" \
+	    $(OPENROAD) -no_splash -no_init -threads $(EXTRACT_THREADS) -exit scripts/extract_corners.tcl \
+	    > $$work/extract.log 2>&1 || { tail -20 $$work/extract.log; echo "handoff: extraction of $(level) failed"; exit 1; }; \
+	  grep -E '^extract: $(level)' $$work/extract.log; \
 	  for corner in $(HANDOFF_CORNERS); do mv $$work/$(level)_$$corner.spef $(HANDOFF_DIR)/$(level)/; done;)
+	@failed=0; $(foreach level,pdm_partition pdm_top,\
+	  for corner in $(HANDOFF_CORNERS); do \
+	    $(PYTHON) scripts/compare_spef.py --spef $(HANDOFF_DIR)/$(level)/$(level)_$$corner.spef \
+	      --reference $(HANDOFF_SIGNOFF_DIR)/$(level)/parasitics/$${corner^^}.spef || failed=$$((failed + 1)); \
+	  done; \
+	  $(PYTHON) scripts/compare_spef.py --spef $(PNR_DIR)/$(level)/final.spef \
+	    --reference $(HANDOFF_DIR)/$(level)/$(level)_ss.spef --figures-only \
+	    --out $(HANDOFF_DIR)/$(level)/$(level)_extraction.txt || failed=$$((failed + 1));) \
+	[ $$failed -eq 0 ] || { echo "handoff: $$failed extractions differ from the sign-off runs' or could not be read"; exit 1; }
+	@set -e; $(foreach level,pdm_partition pdm_top,\
+	  work=$(HANDOFF_WORK)/$(level); \
+	  for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
+	    echo "handoff: $(level) timing view of $$mode at $$corner"; \
+	    FLOW_HOME=$(FLOW_HOME) PNR_BLOCK=$(level) PNR_OUT=$$work PNR_CELLS=$(PNR_CELLS) \
+	      $(if $(filter pdm_top,$(level)),$(call handoff_partition_lib,$${mode})) \
+	      PNR_SDC=constraints/$(level)_$$mode.sdc VIEW_MODE=$$mode VIEW_CORNER=$$corner \
+	      VIEW_ODB=$(PNR_DIR)/$(level)/final.odb VIEW_SPEF=$(HANDOFF_DIR)/$(level)/$(level)_$$corner.spef \
+	      VIEW_LIB=$(HANDOFF_DIR)/$(level)/$(level)_$${mode}_$$corner.lib \
+	      $(call handoff_session,$$work/view_$${mode}_$$corner.log,scripts/write_view.tcl,^view: ); \
+	  done; done;)
+	@failed=0; $(foreach level,pdm_partition pdm_top,$(foreach mode,$(HANDOFF_MODES),\
+	  $(PYTHON) scripts/check_views.py --lef $(HANDOFF_DIR)/$(level)/$(level).lef --cell $(level) \
+	    $(HANDOFF_ARCS_common) $(HANDOFF_ARCS_$(level)_$(mode)) \
+	    $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(level)/$(level)_$(mode)_$(corner).lib) \
+	    || failed=$$((failed + 1));)) \
+	[ $$failed -eq 0 ] || { echo "handoff: $$failed sets of timing views fail their check"; exit 1; }
 	@set -e; failed=0; $(foreach level,pdm_partition pdm_top,\
 	  work=$(HANDOFF_WORK)/$(level); \
 	  for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
 	    sdc=$(HANDOFF_DIR)/$(level)/$(level)_$${mode}_$$corner.sdc; \
 	    echo "handoff: $(level) constraints of $$mode at $$corner"; \
 	    for step in write verify; do \
-	      FLOW_HOME=$(FLOW_HOME) PNR_BLOCK=$(level) PNR_OUT=$$work $(handoff_partition_lib_$(level)) \
+	      FLOW_HOME=$(FLOW_HOME) PNR_BLOCK=$(level) PNR_OUT=$$work \
+	        $(if $(filter pdm_top,$(level)),$(call handoff_partition_lib,$${mode})) \
 	        HANDOFF_STEP=$$step HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner \
 	        HANDOFF_ODB=$(PNR_DIR)/$(level)/final.odb HANDOFF_SPEF=$(HANDOFF_DIR)/$(level)/$(level)_$$corner.spef \
 	        HANDOFF_SOURCE_SDC=constraints/$(level)_$$mode.sdc HANDOFF_SDC=$$sdc \
@@ -152,13 +207,13 @@ handoff: $(HANDOFF_GOALS)
 	  for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_VIEW_CORNERS); do \
 	    work=$(HANDOFF_WORK)/views/$${reading}_$${mode}_$$corner; mkdir -p $$work; \
 	    echo "handoff: top timing, $$mode at $$corner, partitions by $$reading"; \
-	    FLOW_HOME=$(FLOW_HOME) PNR_BLOCK=pdm_top PNR_OUT=$$work $(handoff_partition_lib_pdm_top) \
+	    FLOW_HOME=$(FLOW_HOME) PNR_BLOCK=pdm_top PNR_OUT=$$work $(call handoff_partition_lib,$${mode}) \
 	      VIEW_READING=$$reading VIEW_MODE=$$mode VIEW_CORNER=$$corner VIEW_PARTITION_CELL=pdm_partition \
 	      VIEW_TOP_NETLIST=$(PNR_TOP)/final.v VIEW_TOP_SPEF=$(HANDOFF_DIR)/pdm_top/pdm_top_$$corner.spef \
 	      VIEW_PARTITION_NETLIST=$(PNR_PART)/final.v \
 	      VIEW_PARTITION_SPEF=$(HANDOFF_DIR)/pdm_partition/pdm_partition_$$corner.spef \
 	      VIEW_SDC=constraints/pdm_top_$$mode.sdc \
-	      $(call handoff_session,$$work/timing.log,scripts/view_timing.tcl,^view: done); \
+	      $(call handoff_session,$$work/timing.log,scripts/view_timing.tcl,^view: (done|budgets)); \
 	  done; done; \
 	done
 	$(PYTHON) scripts/compare_views.py --work $(HANDOFF_WORK)/views --modes $(HANDOFF_MODES) \
@@ -171,6 +226,8 @@ handoff: $(HANDOFF_GOALS)
 handoff-self-test:
 	$(PYTHON) scripts/check_abstract.py --self-test
 	$(PYTHON) scripts/check_handoff_sdc.py --self-test
+	$(PYTHON) scripts/compare_spef.py --self-test
+	$(PYTHON) scripts/check_views.py --self-test
 	$(PYTHON) scripts/handoff_manifest.py --self-test $(word 1,$(HANDOFF_SRAM_VIEWS))
 
 # Area that each layout stage adds, by class, and its check's own cases

@@ -26,6 +26,20 @@ def read_paths(path):
     return table
 
 
+def read_references(path):
+    if not path.is_file():
+        raise FileNotFoundError(f"{path}: missing, the session stopped or did not run")
+    table = {}
+    for number, line in enumerate(path.read_text().splitlines(), 1):
+        fields = line.split("|")
+        if len(fields) != 4:
+            raise ValueError(f"{path}:{number}: cannot read '{line[:60]}'")
+        table[fields[0]] = (fields[1], float(fields[2]), float(fields[3]))
+    if not table:
+        raise ValueError(f"{path}: no reference")
+    return table
+
+
 def figure(value):
     return "none" if value is None else f"{value:.1f}"
 
@@ -44,12 +58,19 @@ def main():
     summary = ["", "Worst of the top, view against flat over the same paths; flat with the paths inside the partitions",
                f"{'mode':<6} {'corner':<6} {'check':<6} {'view':>8} {'flat':>8} {'difference':>11} {'whole block':>12}"]
     details = ["", f"Differences above {options.limit:g} ps, worst path of each reading"]
+    references = ["", "Register that the port budgets count from in each reading, clock arrival early and late (ps)",
+                  f"{'mode':<6} {'corner':<6} {'clock':<9} {'reading':<8} {'early':>8} {'late':>8}  register pin"]
     try:
         for mode in options.modes:
             for corner in options.corners:
                 print(f"views: {mode} at {corner}")
                 view = read_paths(options.work / f"liberty_{mode}_{corner}" / "paths.txt")
                 flat = read_paths(options.work / f"flat_{mode}_{corner}" / "paths.txt")
+                for reading in ("liberty", "flat"):
+                    table = read_references(options.work / f"{reading}_{mode}_{corner}" / "references.txt")
+                    for clock, (pin, early, late) in sorted(table.items()):
+                        references.append(f"{mode:<6} {corner:<6} {clock:<9} {'view' if reading == 'liberty' else 'flat':<8} "
+                                          f"{early:>8.1f} {late:>8.1f}  {pin}")
                 for check in ("setup", "hold"):
                     worst_view = worst_flat = None
                     for kind in KINDS:
@@ -77,7 +98,7 @@ def main():
         return 1
     if len(details) == 2:
         details.append("none")
-    report = "\n".join(lines + summary + details) + "\n"
+    report = "\n".join(lines + summary + references + details) + "\n"
     options.out.parent.mkdir(parents=True, exist_ok=True)
     options.out.write_text(report)
     print(report, end="")

@@ -1,9 +1,16 @@
-# Extraction at each timing corner
+# Extraction at each timing corner, in OpenROAD
+#
+# The hand-off wires come from the same extractor, rules and via resistances
+# as the wires of the sign-off runs: OpenROAD's extract_parasitics on the
+# final DEF read with the technology and the cells' LEF. The layout tool's own
+# extraction, which the flow uses during closure, reads the same rules in an
+# engine of its own and differs from it (doc/integration.rst, "Extraction").
+# OpenROAD can't read the layout tool's database, so the layout comes as DEF.
 
 source [file join [file dirname [info script]] .. flow lib common.tcl]
 source [file join $flow_dir lib stages.tcl]
 set start [clock milliseconds]
-set odb [need_file [need_env HANDOFF_ODB]]
+set def [need_file [need_env EXTRACT_DEF]]
 set corners [need_env HANDOFF_CORNERS]
 set rules [file join $platform_dir rcx_patterns.rules]
 
@@ -27,14 +34,23 @@ foreach corner $corners {
   }
 }
 
-read_db $odb
+read_technology
+read_def $def
+set block [ord::get_db_block]
+if {[$block getName] ne $design_name} {
+  error "extract: $def holds [$block getName], not $design_name"
+}
 set_cut_resistances
 
-# Extract and write one SPEF for each corner
+# Extract once for each model that a corner takes, and write one SPEF a corner
+set done {}
 foreach corner $corners {
   set model [dict get $choice $corner]
-  define_process_corner -ext_model_index $model $corner
-  extract_parasitics -ext_model_file $rules
+  if {![dict exists $done $model]} {
+    define_process_corner -ext_model_index $model $corner
+    extract_parasitics -ext_model_file $rules
+    dict set done $model $corner
+  }
   set spef [file join $out_dir ${design_name}_$corner.spef]
   write_spef $spef
   puts "extract: $design_name at $corner, model $model of $model_count, in $spef"

@@ -47,6 +47,32 @@ set_propagated_clock [all_clocks]
 read_spef $top_spef
 puts "view: $mode at $corner, partitions read as $reading, after [expr {([clock milliseconds] - $start) / 1000}] s"
 
+# The register that the port budgets of each clock count from, which the
+# constraints chose near the mean clock arrival of the registers that this
+# reading sees (their variables core_reference and reg_reference), and its
+# early and late clock arrival
+set references [open [file join [need_env PNR_OUT] references.txt.new] w]
+foreach clock {core_clk reg_clk} {
+  set name ::[lindex [split $clock _] 0]_reference
+  if {![info exists $name]} {
+    error "view: the constraints set no [string range $name 2 end]"
+  }
+  set reference [set $name]
+  set at [lsearch -exact $reference -reference_pin]
+  if {$at < 0} {
+    puts "view: budgets of $clock count from the clock edge"
+    puts $references "$clock|clock edge|0|0"
+    continue
+  }
+  set pin [get_pins [lindex $reference [expr {$at + 1}]]]
+  set early [format %.1f [get_property $pin arrival_min_rise]]
+  set late [format %.1f [get_property $pin arrival_max_rise]]
+  puts "view: budgets of $clock count from [get_full_name $pin], early $early ps, late $late ps"
+  puts $references "$clock|[get_full_name $pin]|$early|$late"
+}
+close $references
+file rename -force [file join [need_env PNR_OUT] references.txt.new] [file join [need_env PNR_OUT] references.txt]
+
 # Pins of the partitions and register pins of the top
 set partition_inputs {}
 set partition_outputs {}
