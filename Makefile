@@ -125,6 +125,26 @@ HANDOFF_ARCS_pdm_top_shift := --arcs 'scan_en=setup_rising,hold_rising' \
   --arcs 'reg_clk=min_clock_tree_path,max_clock_tree_path' \
   --arcs 'scan_in*=setup_rising,hold_rising' --arcs '*_rst_n=setup_rising,hold_rising'
 
+# Paths that the top's timing measures in both readings, each a check and the
+# path's pins, apart by ';' (-to_pin: a partition pin, an endpoint of its view):
+# the worst paths of every kind whose readings differ by more than 5 ps, a
+# selected bus slot in each transition, and the reset bypass
+handoff_trace_slot := setup -rise_through u_part_2/bus_east_out_data[193] -to_pin u_part_3/bus_west_in_data[193]; \
+  setup -fall_through u_part_2/bus_east_out_data[193] -to_pin u_part_3/bus_west_in_data[193]; \
+  setup -through u_part_2/bus_east_out_data[160] -to_pin u_part_3/bus_west_in_data[160]; \
+  setup -through u_part_1/bus_east_out_data[160] -to_pin u_part_2/bus_west_in_data[160]; \
+  setup -through u_part_2/bus_east_out_data[194] -to_pin u_part_3/bus_west_in_data[194]
+handoff_trace_ports := setup -from chn_data[11] -to u_in_xbar.chn_data_q[11]$$_DFF_P_/D; \
+  setup -to dmp_data[87]; hold -to dmp_data[356]; hold -to csr_rdata[30]
+handoff_trace_reset := hold -to_pin u_part_2/core_rst_n; setup -to_pin u_part_2/core_rst_n
+handoff_trace_shift := setup -from scan_en -to_pin u_part_5/scan_en; \
+  setup -from scan_en -to u_out_xbar.dmp_data[135]$$_SDFF_PP0_/SE; \
+  hold -from scan_in[14] -to u_csr_frontend.held_wdata[11]$$_DFFE_PP_/SI; setup -to scan_out[1]
+HANDOFF_TRACE_func_ss := $(handoff_trace_slot); $(handoff_trace_ports); $(handoff_trace_reset)
+HANDOFF_TRACE_func_ff := $(handoff_trace_slot); $(handoff_trace_ports); $(handoff_trace_reset)
+HANDOFF_TRACE_shift_ss := $(handoff_trace_slot); $(handoff_trace_ports); $(handoff_trace_reset); $(handoff_trace_shift)
+HANDOFF_TRACE_shift_ff := $(handoff_trace_slot); $(handoff_trace_ports); $(handoff_trace_reset); $(handoff_trace_shift)
+
 # The partition's views of a mode, CORNER left for the session to fill
 handoff_partition_lib = PNR_PARTITION_LIB=$(HANDOFF_DIR)/pdm_partition/pdm_partition_$(1)_CORNER.lib
 handoff_partition_lef_pdm_partition :=
@@ -203,24 +223,45 @@ handoff: $(HANDOFF_GOALS)
 	    || failed=$$((failed + 1)); \
 	  grep -E '^(  SLVT|off-list|clock buffers|result|error)' $(HANDOFF_WORK)/$(level)/cells.log || true;) \
 	[ $$failed -eq 0 ] || { echo "handoff: $$failed cell reports fail"; exit 1; }
-	@set -e; for reading in liberty flat; do \
-	  for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_VIEW_CORNERS); do \
-	    work=$(HANDOFF_WORK)/views/$${reading}_$${mode}_$$corner; mkdir -p $$work; \
-	    echo "handoff: top timing, $$mode at $$corner, partitions by $$reading"; \
-	    FLOW_HOME=$(FLOW_HOME) PNR_BLOCK=pdm_top PNR_OUT=$$work $(call handoff_partition_lib,$${mode}) \
-	      VIEW_READING=$$reading VIEW_MODE=$$mode VIEW_CORNER=$$corner VIEW_PARTITION_CELL=pdm_partition \
-	      VIEW_TOP_NETLIST=$(PNR_TOP)/final.v VIEW_TOP_SPEF=$(HANDOFF_DIR)/pdm_top/pdm_top_$$corner.spef \
+	@set -e; $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_VIEW_CORNERS),\
+	  for reading in liberty flat; do \
+	    work=$(HANDOFF_WORK)/views/$${reading}_$(mode)_$(corner); mkdir -p $$work; \
+	    echo "handoff: top timing, $(mode) at $(corner), partitions by $$reading"; \
+	    FLOW_HOME=$(FLOW_HOME) PNR_BLOCK=pdm_top PNR_OUT=$$work $(call handoff_partition_lib,$(mode)) \
+	      VIEW_READING=$$reading VIEW_MODE=$(mode) VIEW_CORNER=$(corner) VIEW_PARTITION_CELL=pdm_partition \
+	      VIEW_TOP_NETLIST=$(PNR_TOP)/final.v VIEW_TOP_SPEF=$(HANDOFF_DIR)/pdm_top/pdm_top_$(corner).spef \
 	      VIEW_PARTITION_NETLIST=$(PNR_PART)/final.v \
-	      VIEW_PARTITION_SPEF=$(HANDOFF_DIR)/pdm_partition/pdm_partition_$$corner.spef \
-	      VIEW_SDC=constraints/pdm_top_$$mode.sdc \
-	      $(call handoff_session,$$work/timing.log,scripts/view_timing.tcl,^view: (done|budgets)); \
-	  done; done; \
-	done
+	      VIEW_PARTITION_SPEF=$(HANDOFF_DIR)/pdm_partition/pdm_partition_$(corner).spef \
+	      VIEW_SDC=constraints/pdm_top_$(mode).sdc VIEW_TRACE='$(HANDOFF_TRACE_$(mode)_$(corner))' \
+	      $(call handoff_session,$$work/timing.log,scripts/view_timing.tcl,^view: (done|budgets|measured)); \
+	  done;))
 	$(PYTHON) scripts/compare_views.py --work $(HANDOFF_WORK)/views --modes $(HANDOFF_MODES) \
 	  --corners $(HANDOFF_VIEW_CORNERS) --out $(HANDOFF_DIR)/pdm_top/pdm_top_timing_views.txt
 	$(PYTHON) scripts/handoff_manifest.py --folder $(HANDOFF_DIR) --write --kit $(HANDOFF_KIT) \
 	  $(addprefix --named ,$(HANDOFF_SRAM_VIEWS))
 	$(PYTHON) scripts/handoff_manifest.py --folder $(HANDOFF_DIR)
+
+# The partition's func view at SS written with part_index held at one copy's
+# index, against the delivered view, which leaves part_index free: the arcs
+# of HANDOFF_STUDY_PINS in both. It reads the hand-off files as they are.
+HANDOFF_STUDY_INDEX ?= 3
+HANDOFF_STUDY_PINS ?= bus_west_in_data[193] bus_west_in_data[160] bus_east_out_data[193]
+.PHONY: handoff-index-study
+handoff-index-study:
+	@set -e; work=$(HANDOFF_WORK)/index_study; mkdir -p $$work; \
+	{ echo "# Generated by make handoff-index-study: the partition's func constraints with"; \
+	  echo "# part_index held at $(HANDOFF_STUDY_INDEX), one copy's tie in the top"; \
+	  echo "source constraints/pdm_partition_func.sdc"; \
+	  for bit in 0 1 2; do echo "set_case_analysis $$(( ($(HANDOFF_STUDY_INDEX) >> bit) & 1 )) [get_ports {part_index[$$bit]}]"; done; \
+	} > $$work/held.sdc; \
+	FLOW_HOME=$(FLOW_HOME) PNR_BLOCK=pdm_partition PNR_OUT=$$work PNR_CELLS=$(PNR_CELLS) PNR_SDC=$$work/held.sdc \
+	  VIEW_MODE=func VIEW_CORNER=ss VIEW_ODB=$(PNR_PART)/final.odb \
+	  VIEW_SPEF=$(HANDOFF_DIR)/pdm_partition/pdm_partition_ss.spef VIEW_LIB=$$work/pdm_partition_func_ss_index$(HANDOFF_STUDY_INDEX).lib \
+	  $(call handoff_session,$$work/view.log,scripts/write_view.tcl,^view: ); \
+	for pin in $(HANDOFF_STUDY_PINS); do \
+	  $(PYTHON) scripts/view_arcs.py --pin "$$pin" $(HANDOFF_DIR)/pdm_partition/pdm_partition_func_ss.lib \
+	    $$work/pdm_partition_func_ss_index$(HANDOFF_STUDY_INDEX).lib; \
+	done | tee $$work/arcs.txt
 
 # The hand-off checks, each on its own cases
 handoff-self-test:

@@ -40,6 +40,17 @@ def read_references(path):
     return table
 
 
+def read_trace(path):
+    rows = []
+    for number, line in enumerate(path.read_text().splitlines(), 1):
+        fields = line.split("|")
+        if len(fields) != 8:
+            raise ValueError(f"{path}:{number}: cannot read '{line[:60]}'")
+        check, pins, slack, start, end, arrival, required, crpr = fields
+        rows.append((check, pins, float(slack), start, end, float(arrival), float(required), float(crpr)))
+    return rows
+
+
 def figure(value):
     return "none" if value is None else f"{value:.1f}"
 
@@ -58,6 +69,8 @@ def main():
     summary = ["", "Worst of the top, view against flat over the same paths; flat with the paths inside the partitions",
                f"{'mode':<6} {'corner':<6} {'check':<6} {'view':>8} {'flat':>8} {'difference':>11} {'whole block':>12}"]
     details = ["", f"Differences above {options.limit:g} ps, worst path of each reading"]
+    measured = ["", "Paths measured in both readings (HANDOFF_TRACE), slack, arrival, required time and "
+                "common clock path credit in ps"]
     references = ["", "Register that the port budgets count from in each reading, clock arrival early and late (ps)",
                   f"{'mode':<6} {'corner':<6} {'clock':<9} {'reading':<8} {'early':>8} {'late':>8}  register pin"]
     try:
@@ -71,6 +84,19 @@ def main():
                     for clock, (pin, early, late) in sorted(table.items()):
                         references.append(f"{mode:<6} {corner:<6} {clock:<9} {'view' if reading == 'liberty' else 'flat':<8} "
                                           f"{early:>8.1f} {late:>8.1f}  {pin}")
+                traces = [options.work / f"{reading}_{mode}_{corner}" / "trace.txt" for reading in ("liberty", "flat")]
+                if traces[0].is_file() != traces[1].is_file():
+                    raise ValueError(f"{mode} at {corner}: only one reading has measured paths")
+                if traces[0].is_file():
+                    view_rows, flat_rows = read_trace(traces[0]), read_trace(traces[1])
+                    if [row[:2] for row in view_rows] != [row[:2] for row in flat_rows]:
+                        raise ValueError(f"{mode} at {corner}: the readings measured different paths")
+                    for left, right in zip(view_rows, flat_rows):
+                        measured.append(f"{mode} {corner} {left[0]} {left[1]}")
+                        for label, row in (("view", left), ("flat", right)):
+                            measured.append(f"    {label}: slack {row[2]:.2f}, arrival {row[5]:.2f}, required {row[6]:.2f}, "
+                                            f"credit {row[7]:.2f}, {row[3]} -> {row[4]}")
+                        measured.append(f"    difference {left[2] - right[2]:.2f}")
                 for check in ("setup", "hold"):
                     worst_view = worst_flat = None
                     for kind in KINDS:
@@ -98,7 +124,9 @@ def main():
         return 1
     if len(details) == 2:
         details.append("none")
-    report = "\n".join(lines + summary + references + details) + "\n"
+    if len(measured) == 2:
+        measured.append("none")
+    report = "\n".join(lines + summary + references + details + measured) + "\n"
     options.out.parent.mkdir(parents=True, exist_ok=True)
     options.out.write_text(report)
     print(report, end="")

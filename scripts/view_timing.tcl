@@ -138,4 +138,41 @@ puts $table "all|setup|[ps [sta::worst_slack_cmd max]]||"
 puts $table "all|hold|[ps [sta::worst_slack_cmd min]]||"
 close $table
 file rename -force [file join $out_dir paths.txt.new] [file join $out_dir paths.txt]
+
+# Paths named for measurement (VIEW_TRACE: a check, setup or hold, and the
+# path's pins with -from, -through and -to_pin, paths apart by ';'). A
+# partition pin is an endpoint of its timing view, but a pin on the way in
+# the netlist, so -to_pin becomes -to or -through. Each path is written in
+# full, with slews, loads and input pins, and summed up in trace.txt.
+if {[info exists ::env(VIEW_TRACE)] && [string trim $::env(VIEW_TRACE)] ne ""} {
+  set traces [open [file join $out_dir trace.txt.new] w]
+  set trace_report [file join $out_dir trace.rpt]
+  file delete $trace_report
+  foreach line [split [string trim $::env(VIEW_TRACE)] \;] {
+    set line [string trim $line]
+    if {$line eq ""} {
+      continue
+    }
+    set check [lindex $line 0]
+    set side [dict get {setup max hold min} $check]
+    set pins [lrange $line 1 end]
+    set arguments [string map [list -to_pin [expr {$reading eq "liberty" ? "-to" : "-through"}]] $pins]
+    set paths [find_timing_paths {*}$arguments -path_delay $side -group_path_count 1 -endpoint_path_count 1]
+    if {[llength $paths] == 0} {
+      error "view: no $check path $pins"
+    }
+    set path [lindex $paths 0]
+    puts $traces [join [list $check $pins [ps [$path slack]] [get_full_name [$path startpoint]] \
+      [get_full_name [$path endpoint]] [ps [$path arrival]] [ps [$path required]] [ps [$path check_crpr]]] |]
+    puts "view: measured $check $pins: [ps [$path slack]] ps"
+    with_output_to_variable text {
+      report_checks {*}$arguments -path_delay $side -format full_clock_expanded -fields {slew cap input_pins} -digits 2
+    }
+    set file [open $trace_report a]
+    puts $file "measured $check $pins\n$text"
+    close $file
+  }
+  close $traces
+  file rename -force [file join $out_dir trace.txt.new] [file join $out_dir trace.txt]
+}
 puts "view: done after [expr {([clock milliseconds] - $start) / 1000}] s"
