@@ -8,11 +8,14 @@ demapper to the north, connect its clocks, resets, register port and scan
 pins at the west end, and feed its supply from above on M9. The partition's
 views are delivered as well, because the top's GDS and netlist refer to it.
 
-``make handoff`` writes every view into ``build/handoff/LEVEL/``. The
-figures in this document come from the release build of commit ``83ed528``,
-that is the ``make signoff`` run recorded in ``runs/signoff.csv`` and
-``make handoff`` on its layout, unless a table names another source. Figures
-that rest on the SRAM's timing or power model are estimates (see `SRAM`_).
+``make handoff`` writes every view into ``build/handoff/LEVEL/``. Release
+1.0.1 delivers the layout of release 1.0 bit for bit with views of both
+chip modes on the sign-off runs' extraction. Unless a table names another
+source, its figures come from the ``make signoff`` run of commit ``83ed528``
+recorded in ``runs/signoff.csv``, whose layout both releases build, and
+from ``make handoff`` of release 1.0.1 on that layout. The README names the
+commit of each release and the runs made there. Figures that rest on the
+SRAM's timing or power model are estimates (see `SRAM`_).
 
 Outline and placement
 ---------------------
@@ -213,26 +216,27 @@ credit is folded into the figure as well, taken from ``-max`` and added to
 ``-min``. The head of each file lists the reference registers and their
 arrivals.
 
-.. list-table:: Reference registers of the top's budgets in ``func``, clock arrival early and late (hand-off constraints of commit ``83ed528``)
+.. list-table:: Reference registers of the top's budgets, clock arrival early and late (hand-off constraints, ``make handoff`` of release 1.0.1)
    :header-rows: 1
 
    * - corner
      - ``core_clk``
      - ``reg_clk``
    * - SS
-     - 499.6 and 573.5 ps
-     - 587.3 and 663.7 ps
+     - 503.2 and 577.7 ps
+     - 588.6 and 664.7 ps
    * - TT
-     - 378.2 and 432.1 ps
-     - 413.5 and 466.8 ps
+     - 377.7 and 431.8 ps
+     - 415.1 and 468.4 ps
    * - FF
-     - 309.8 and 356.7 ps
-     - 314.6 and 354.7 ps
+     - 313.2 and 360.8 ps
+     - 316.3 and 356.6 ps
 
-At SS, for example, ``chn_data`` has ``-max`` 863.5 ps and ``-min`` 499.6 ps
-from the ``core_clk`` pin, and ``dmp_data[0]`` has ``-max`` -210.1 ps and
-``-min`` -543.0 ps, with 30.5 ps of credit for the clock path that its
-register shares with the reference register.
+Both modes count from the same registers. At SS, for example, ``chn_data[0]``
+has ``-max`` 867.7 ps and ``-min`` 503.2 ps from the ``core_clk`` pin, and
+``dmp_data[0]`` has ``-max`` -213.5 ps and ``-min`` -547.3 ps, with 30.4 ps
+of credit for the clock path that its register shares with the reference
+register.
 
 Clocks
 ------
@@ -406,7 +410,9 @@ Views
 ``make handoff`` rebuilds every view from the final layouts and runs the
 checks below. It stops at the first check that fails, and every check also
 fails when it cannot run. ``make handoff-self-test`` shows each of the
-project's checks failing on its bad cases in ``tests/cases/``.
+project's checks failing on its bad cases in ``tests/cases/``. The SPEF
+check reads the sign-off runs' extraction (``build/signoff/LEVEL/parasitics/``),
+so ``make handoff`` follows ``make signoff``.
 
 .. list-table::
    :header-rows: 1
@@ -423,21 +429,34 @@ project's checks failing on its bad cases in ``tests/cases/``.
      - ``scripts/check_abstract.py`` against the final DEF: outline, origin,
        every pin's name, direction, layer, shape and edge, obstructions on
        exactly the routing layers used; the top's 4:1 outline and pin edges
-   * - ``LEVEL_ss.lib``, ``_tt.lib``, ``_ff.lib``
-     - the final stage's timing model, one session a corner, on the flow's
-       extracted wires and the ``func`` constraints
-     - the top's sign-off run, which times the top with the partition's views;
-       the comparison with flat timing below
+   * - ``LEVEL_MODE_CORNER.lib`` for ``func`` and ``shift`` at SS, TT and FF
+     - ``scripts/write_view.tcl``, one session for each level, mode and
+       corner, on the final layout with the hand-off SPEF and the mode's
+       constraints, without a driving cell on the clock pins; the top's
+       views on the partition's views of the same mode and corner
+     - ``scripts/check_views.py``: one cell of the level's name, the
+       abstract's signal pins with their directions, finite table values,
+       the same pins and arcs at every corner, and the arcs that the mode
+       must and must not hold (see `Views for each chip mode`_); the
+       comparison with flat timing below
    * - ``LEVEL.v``
      - the final stage's netlist, fill and taps left out
      - equivalence with the RTL (``make eq-final``)
    * - ``LEVEL_ss.spef``, ``_tt.spef``, ``_ff.spef``
-     - ``scripts/extract_corners.tcl`` on the final database, with the
-       platform's extraction rules and the kit's via resistances
-     - none beyond the extraction's own checks
+     - ``scripts/extract_corners.tcl``: OpenROAD's extraction of the final
+       DEF with the platform's extraction rules and the kit's via
+       resistances, as in the sign-off runs
+     - ``scripts/compare_spef.py`` against the sign-off run of the level at
+       the same corner: the same nets, and each net's capacitance and
+       resistance within 1e-4 of the value (see `Extraction`_)
+   * - ``LEVEL_extraction.txt``
+     - ``scripts/compare_spef.py``: the flow's own extraction of the final
+       layout read against the hand-off SPEF
+     - figures only (see `Extraction`_)
    * - ``LEVEL_MODE_CORNER.sdc``
      - ``scripts/handoff_sdc.tcl`` from the project's constraints on the final
-       layout, budgets resolved to figures
+       layout and the hand-off SPEF, budgets resolved to figures; the top's
+       on the partition's views of the mode
      - ``scripts/check_handoff_sdc.py``: no command but constraints and object
        queries, and the same slack at every port path endpoint as the
        project's constraints, within 0.05 ps
@@ -452,15 +471,126 @@ project's checks failing on its bad cases in ``tests/cases/``.
      - ``scripts/handoff_manifest.py``
      - every file's hash, and no file equal to a file of the platform
 
-The platform's extraction rules hold one model, so the three SPEF files of a
-level are identical, as are the three extractions of the sign-off run.
-They hold the same capacitance on every net as the flow's own
-``final.spef``, from which the timing views were made. The two differ only
-in the node of the neighbouring net at which some coupling capacitances
-attach (563 entries at the top and 1,488 in the partition). On the top's nets
-they read on average 15% more capacitance than the sign-off command's own
-extraction, which timed the sign-off runs (the mean of the ratio over the
-19,697 nets, 5.6% in total).
+The layout flow writes timing views of its own (``build/pnr/LEVEL/``, on its
+own extraction and the ``func`` constraints), with which the top was laid
+out and with which the top's sign-off runs timed the partitions. They are
+not delivered: the views above replace them for the chip.
+
+Views for each chip mode
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - chip mode
+     - Liberty
+     - constraints
+     - what the mode holds
+   * - operation, and the capture cycle of a scan test
+     - ``LEVEL_func_CORNER.lib``
+     - ``LEVEL_func_CORNER.sdc``
+     - ``scan_en`` and ``scan_mode`` at 0
+   * - scan shift
+     - ``LEVEL_shift_CORNER.lib``
+     - ``LEVEL_shift_CORNER.sdc``
+     - ``scan_mode`` at 1, ``scan_en`` free
+
+The SPEF of a corner serves both modes. The two modes' views differ in the
+arcs below (``make handoff`` of release 1.0.1, SS; TT and FF hold the same
+arcs). Every view has the clock tree arcs of its clock pins and a
+clock-to-output arc on every ``scan_out`` pin.
+
+.. list-table:: Arcs of the scan and reset pins
+   :header-rows: 1
+
+   * - level and pins
+     - ``func``
+     - ``shift``
+   * - partition, ``scan_en``
+     - none: held at 0
+     - setup and hold against ``core_clk``
+   * - partition, ``scan_in``
+     - setup and hold (the scan flops' SI checks hold whatever ``scan_en`` is)
+     - setup and hold
+   * - partition, ``core_rst_n``
+     - setup and hold into the edge register ``rst_edge``
+     - setup and hold, the worst hold through the bypass that ``scan_mode``
+       opens past ``rst_edge`` into the register ``rst`` (106.9 ps against
+       76.0 ps in ``func`` at the first point of the rising table)
+   * - top, ``scan_en``
+     - none: held at 0
+     - setup and hold against ``core_clk`` and ``reg_clk``
+   * - top, ``scan_in``, ``core_rst_n``, ``reg_rst_n``
+     - setup only: asynchronous in ``func``, bounded to 714 ps from the pin
+     - setup and hold
+   * - both levels, ``scan_mode``
+     - none: held
+     - none: held
+
+A view of the partition holds 2,033 arcs in ``func`` and 2,035 in
+``shift``, a view of the top 1,333 and 1,355.
+
+The reset bypass is measured in both readings of the top
+(``HANDOFF_TRACE``). From the top's reset register ``part_rst_n[2]`` to
+``u_part_2/core_rst_n``, the hold slack in ``shift`` is 161.2 ps at SS and
+31.5 ps at FF with views and flat alike, where flat timing ends on the
+bypassed register ``u_part_2/rst``; in ``func`` both readings give 188.3
+and 40.6 ps, flat timing ending on the edge register
+``u_part_2/rst_edge``.
+
+Extraction
+~~~~~~~~~~
+
+The hand-off SPEF comes from OpenROAD's extraction of the final DEF with
+the platform's rules (one model, so the three corners' files are the same)
+and the kit's via resistances. That is the extractor, rules and via
+resistances of the sign-off runs, which timed both levels, and
+``make handoff`` found the hand-off SPEF equal to theirs on every net of
+both levels at every corner, to the last printed digit. The tolerance of the
+check, 1e-4 of a net's capacitance or resistance, covers the rounding of six
+printed digits and nothing that a change of the layout could cause: one
+track of M2 on the shortest routed net moves its capacitance by more than 1%.
+
+The layout flow extracts with the layout tool's own engine, which reads the
+same rules and via resistances. On the same final layouts it reads more
+capacitance, most of it on short nets, on the lower metals and at vias
+(``LEVEL_extraction.txt`` and ``runs/021-handoff-views.rst``):
+
+.. list-table:: The flow's extraction against the hand-off SPEF (``make handoff`` of release 1.0.1)
+   :header-rows: 1
+
+   * - figure
+     - ``pdm_partition``
+     - ``pdm_top``
+   * - nets
+     - 80,856
+     - 19,697
+   * - capacitance in all
+     - 48.87 against 43.68 pF, +11.9%
+     - 30.90 against 29.28 pF, +5.6%
+   * - mean of the nets' ratio
+     - 1.227
+     - 1.150
+   * - nets under 0.25 fF
+     - 50,736 nets, 1.265
+     - 7,755 nets, 1.234
+   * - nets of 8 to 16 fF
+     - 724 nets, 1.012
+     - 1,033 nets, 1.032
+   * - part that is coupling
+     - 16% against 40%
+     - 33% against 51%
+   * - resistance in all
+     - 2.0% less
+     - 1.6% less
+
+Timing reads coupling as capacitance to ground, so only the totals move
+delays. The flow thus times its closure on more capacitance than sign-off
+reads: the partition's setup slack was +17.9 ps in the flow and +23.9 ps at
+sign-off, the top's +20.1 and +32.0 ps, and the partition's hold slack
++10.0 and +8.8 ps. The views and SPEF of the chip are those of sign-off;
+a later release could close on the sign-off extractor instead (see
+``runs/021-handoff-views.rst``). The layout is unchanged here.
 
 Cell list and Vt
 ~~~~~~~~~~~~~~~~
@@ -498,11 +628,11 @@ Timing views against flat timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``make handoff`` times the top twice in each mode at SS and FF: once with
-each partition as its timing view, as the chip will, and once flat with the
-partition's netlist and wires in each instance. Both read the hand-off SPEF
-of the corner and the project's constraints.
+each partition as its timing view of that mode, as the chip will, and once
+flat with the partition's netlist and wires in each instance. Both read the
+hand-off SPEF of the corner and the project's constraints of the mode.
 
-.. list-table:: Worst slack of the top's paths (``pdm_top_timing_views.txt``, commit ``83ed528``)
+.. list-table:: Worst slack of the top's paths (``pdm_top_timing_views.txt``, ``make handoff`` of release 1.0.1)
    :header-rows: 1
 
    * - mode and corner
@@ -510,111 +640,172 @@ of the corner and the project's constraints.
      - setup, flat
      - hold, views
      - hold, flat
+     - whole block flat, setup and hold
    * - ``func`` SS
-     - 18.3 ps
-     - 13.5 ps
-     - 53.4 ps
-     - 53.4 ps
+     - 31.6 ps
+     - 31.5 ps
+     - 52.8 ps
+     - 52.8 ps
+     - 23.7 and 30.2 ps
    * - ``func`` FF
-     - 218.3 ps
-     - 220.6 ps
-     - 21.0 ps
-     - 21.0 ps
+     - 224.7 ps
+     - 227.5 ps
+     - 19.9 ps
+     - 18.5 ps
+     - 227.5 and 8.9 ps
    * - ``shift`` SS
-     - 4,563.2 ps
-     - 4,563.2 ps
-     - 53.4 ps
-     - 53.4 ps
+     - 4,566.7 ps
+     - 4,566.7 ps
+     - 52.8 ps
+     - 52.8 ps
+     - 4,566.7 and 30.2 ps
    * - ``shift`` FF
-     - 4,852.4 ps
-     - 4,852.4 ps
-     - 21.0 ps
-     - 21.0 ps
+     - 4,854.6 ps
+     - 4,854.6 ps
+     - 19.9 ps
+     - 18.5 ps
+     - 4,854.6 and 8.9 ps
 
-The flat figures cover the same paths, that is every path with at least one
-end at the top. The worst paths inside the partitions, which the views do
-not show, have 17.9 ps of setup slack at SS and 10.1 ps of hold slack at FF.
+The first four columns cover the same paths, that is every path with at
+least one end at the top. The last column adds the paths inside the
+partitions, which the views do not show.
 
-The comparison file also gives the worst path of each kind: into the top's
-registers from its inputs, to its outputs, between its registers, into the
-partitions, between them and out of them. Where the two readings of one kind
-differ by more than 5 ps, the path reports in ``build/handoff_work/views/``
-and the same pins timed again one by one show these causes:
+The comparison file gives the worst path of each kind in each reading: into
+the top's registers from its inputs, to its outputs, between its registers,
+into the partitions, between them and out of them. It also names the
+register that the port budgets count from in each reading, and times a list
+of paths in both readings (``HANDOFF_TRACE`` in the Makefile), with full
+reports in ``build/handoff_work/views/READING_MODE_CORNER/trace.rpt``. Every
+difference of more than 5 ps between the two readings of one kind has one of
+three causes, each measured on those paths:
 
-- The reference of the port budgets. With timing views the mean clock
-  arrival is that of the top's 1,595 registers, as in the sign-off run and
-  the hand-off constraints. Flat, it also counts the partitions' flops, and
-  the reference register moves into a partition. At FF it arrives 5.1 ps
-  later (361.8 against 356.7 ps late), so flat timing reads 5.1 ps less
-  setup slack on ``chn_data[11]`` (222.3 against 227.4 ps), on ``scan_en``
-  in ``shift`` (6,638.9 against 6,644.0 ps) and 5.1 ps less hold slack on
-  ``dmp_data[356]`` (32.2 against 37.3 ps). At SS the flat reference
-  register's clock arrives 4.8 ps earlier on its early edge and 0.8 ps
-  earlier on its late one, so the setup of the demapper outputs reads
-  13.5 ps flat against 18.3 ps with views.
+- The reference of the port budgets. The constraints count each budget from
+  a register near the mean clock arrival of the registers that the reading
+  sees. With views that is the top's own registers, as in the sign-off run
+  and in the hand-off constraints; flat, the partitions' flops count too and
+  the reference moves into a partition. At SS it arrives 12.5 ps earlier on
+  its early edge and 7.1 ps earlier on its late one
+  (``u_part_4/g_lane[1].u_lane.u_estimator.sym_line[6][12]``, 490.7 and
+  570.6 ps, against ``u_in_xbar.bus_commit``, 503.2 and 577.7 ps); at FF
+  1.4 ps earlier and 0.2 ps later. An output's budget also credits the clock
+  path that its register shares with the reference, and a reference in a
+  partition shares more of the trunk with the east end region's output
+  registers: 42.7 against 30.4 ps at SS and 25.9 against 18.3 ps at FF. So
+  flat timing reads 7.1 ps more setup slack on ``chn_data[11]`` at SS
+  (50.4 against 43.3 ps) and on ``scan_en`` into ``u_out_xbar`` in
+  ``shift``; 12.5 ps less hold slack on ``scan_in[14]`` in ``shift``
+  (69.6 against 82.1 ps), which becomes the worst top input there; 19.5 ps
+  more hold slack on ``dmp_data[356]`` at SS (138.2 against 118.7 ps) and
+  7.4 ps at FF (36.8 against 29.4 ps); and 6.2 ps more setup slack on
+  ``dmp_data[87]`` at FF, and on ``scan_out[1]`` in ``shift``.
 - The bus slot that ``part_index`` selects. Each copy takes its lanes'
   symbols from the slots of the bus that its tied ``part_index`` selects.
-  Flat, the ties hold, so bit 160 of the bus reaches
-  ``u_bus_stage.own_sym[32]`` in ``u_part_2`` alone and bit 193 reaches
-  ``own_sym[1]`` in ``u_part_3`` alone. The timing view is written for the
-  partition on its own, with ``part_index`` free, so in every copy the setup
-  arc of a bus input holds the path into ``own_sym`` (62.4 ps on
-  ``bus_west_in_data[160]`` at SS). The worst partition-to-partition path
-  with views, ``u_part_2/bus_east_out_data[160]`` to ``u_part_3``
-  (193.0 ps at SS, 438.8 ps at FF), therefore does not exist flat. In
-  ``u_part_3`` that pin reaches only ``west_data[160]``, with 273.3 ps of
-  slack at SS. The worst flat paths run into a selected slot, where the two
-  readings are close: ``u_part_1`` to ``u_part_2`` on bit 160 reads
-  197.6 ps with views and 199.7 ps flat at SS, and ``u_part_2`` to
-  ``u_part_3`` on bit 193 reads 448.5 and 450.5 ps at FF. On this kind of
-  path the views are thus 6.7 ps pessimistic at SS and 11.7 ps at FF, in
-  both modes.
-- Arcs of ``shift`` alone. The partition's views are written with the
-  ``func`` constraints, which hold ``scan_en`` and ``scan_mode`` at 0. They
-  hold no arc from ``scan_en``, and none from ``core_rst_n`` to the register
-  ``rst``, which takes the pin directly when ``scan_mode`` is 1. Flat, the
-  ``scan_en`` paths into the partitions' flops have 4,683.8 ps of setup
-  slack at SS and 6,135.2 ps at FF. The views find no path into a partition
-  worse than 9,440.7 and 9,722.9 ps. The bypass from ``part_rst_n[2]`` to
-  ``u_part_2/rst`` has 36.1 ps of hold slack at FF, where the views see only
-  the path to ``rst_edge``, with 43.5 ps.
+  Flat, the ties hold; the view is written for the partition on its own,
+  with ``part_index`` free, so in every copy a bus input's setup arc holds
+  the worst path over every setting of the index. The worst
+  partition-to-partition path with views, bit 160 from ``u_part_2`` to
+  ``u_part_3`` (188.1 ps at SS, 433.9 ps at FF), runs into ``own_sym`` in
+  the view only; flat, that pin reaches ``west_data[160]`` alone, with
+  267.5 and 475.5 ps. On the slots that a copy does select, the worst flat
+  paths read close: bit 160 from ``u_part_1`` into ``u_part_2/own_sym[32]``
+  203.0 ps flat and 201.0 ps with views at SS, bit 194 from ``u_part_2``
+  into ``u_part_3/own_sym[2]`` 446.9 and 444.7 ps at FF.
+- The partition pin as a lumped load. A view gives each input pin the
+  capacitance of the partition's net behind it as one figure (12.07 fF on
+  ``scan_en``); flat, the top's driver sees that wire behind its
+  resistance. Each of the six top buffers of the ``scan_en`` tree whose net
+  ends on a partition's ``scan_en`` is 2.1 to 3.4 ps slower with views, and
+  the four others 0.3 to 0.5 ps faster. From the ``scan_en`` pin to the
+  last buffer before ``u_part_5`` the views read 1,340.1 ps and flat
+  1,324.6 ps at SS; from there to the setup of the flop
+  (``u_part_5/u_bus_stage.west_data[286]``), net of the clock at the
+  partition pin, both read 1,173.9 ps. With the 7.1 ps of the reference,
+  the views read 22.7 ps less setup slack into the partitions in ``shift``
+  at SS (4,689.7 against 4,712.4 ps) and 12.5 ps at FF.
 
-Where a path between partitions runs into a selected slot, the views and
-flat timing differ by at most 5.1 ps on the pins measured. The largest
-difference is on bit 193 from ``u_part_2`` to ``u_part_3`` at SS (226.3
-against 231.4 ps). The view reads 3.5 ps more in the launching partition's
-clock-to-output arc, 2.1 ps more in the capturing partition's setup arc and
-0.5 ps less on the channel wire. The cause inside the timing model was not
-isolated further.
+Every difference leaves the views on the safe side, except those of the
+reference register, which are a property of the flat reading: the chip
+times the block as the views do.
 
-The partition's views are written with the partition's constraints loaded,
-which derate every cell by 5%, and the top's constraints derate the
-partition's cell once more. The derate is nevertheless counted once. Written
-again from a copy of the partition's constraints without the derate, the
-views hold the same clock-to-output tables to the last digit, and only the
-setup and hold tables change (at SS the first point of the setup table of
-``bus_west_in_data[160]`` goes from 60.0 to 40.8 ps). The top's derate
-therefore acts on delay arcs that hold none, as in flat timing. The
-clock-to-output arc from the ``core_clk`` pin of ``u_part_1`` to
-``bus_east_out_data[160]`` reads 420.1 ps with views and 419.8 ps flat, up
-to the partition's output buffer. With a copy of
-``constraints/pdm_top_func.sdc`` that sets the derate of the partition's
-cell to 1.0, the same arc reads 400.1 ps, and the views turn 9 to 18 ps
-optimistic on every kind of path out of a partition. The path from
-``u_part_1`` above then reads 217.6 ps at SS against 199.7 ps flat, and the
-worst path from a partition to the top 57.0 ps against 39.8 ps.
+Residue on selected bus slots
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.0 listed a difference of up to 5.1 ps between the readings on
+selected slots that was not traced. Bit 193 from ``u_part_2`` into
+``u_part_3``, a selected slot, was measured in both transitions at SS
+(``HANDOFF_TRACE``):
+
+.. list-table:: Bit 193 from ``u_part_2`` to ``u_part_3`` at SS, ``func`` (``make handoff`` of release 1.0.1), ps
+   :header-rows: 1
+
+   * - item
+     - views, rising at the pin
+     - flat, rising
+     - views, falling
+     - flat, falling
+   * - clock at the output of ``tap_u_part_2``
+     - 366.9
+     - 366.8
+     - 366.9
+     - 366.8
+   * - data at ``u_part_2/bus_east_out_data[193]``
+     - 782.2
+     - 781.3
+     - 779.2
+     - 778.5
+   * - setup at ``u_part_3/bus_west_in_data[193]``, net of the clock
+       at ``u_part_3/core_clk``
+     - 28.9
+     - 17.6
+     - 31.5
+     - 27.9
+   * - slack
+     - 226.3
+     - 238.2
+     - 226.8
+     - 230.6
+
+The launching side differs by 0.7 to 1.0 ps: the view's clock-to-output
+arc drives the channel and the receiving view's pin as lumped loads. The
+rest is the capturing view's setup arc: written again with ``part_index``
+held at 3, the index that ``u_part_3`` is tied to
+(``make handoff-index-study``), the first point of its setup table falls
+from 25.3 to 13.9 ps when the data rises and from 28.4 to 24.7 ps when it
+falls, 11.4 and 3.7 ps, as the 11.3 and 3.7 ps measured. The residue is therefore the same cause as
+above: with ``part_index`` free, the view takes the worst of every index
+setting for the gates of the slot selection, whose arcs depend on the
+states of their other inputs, even on a slot that the copy selects. It is a
+measured limit of the view, pessimistic by up to 11.5 ps on a bus input's
+setup; the worst of the readings differ by 4.3 ps on this slot (226.3
+against 230.6 ps), since each reading's worst is in another transition.
+
+The derate is counted once, as in release 1.0: the views' clock-to-output
+tables hold no derate, and the top's constraints derate the arc; the setup
+and hold tables hold the partition's derates, and the top derates no check.
 
 What was not checked
 ~~~~~~~~~~~~~~~~~~~~
 
-- The views are ``func`` views. Timing of ``shift`` through a partition's
-  ``scan_en`` or its reset bypass needs flat timing or the partition's
-  hand-off constraints.
+- One view serves all six copies of the partition, so it leaves
+  ``part_index`` free: a bus input's setup arc holds the worst over every
+  index, which is up to 11.5 ps pessimistic on a slot that the copy selects
+  and up to 79.4 ps on one that it never selects (bit 160 into ``u_part_3``
+  at SS). Each partition pin is a lumped load, 2.1 to 3.4 ps pessimistic on
+  each top driver of a ``scan_en`` pin. Views of each copy with its index
+  held were not made.
 - The top's timing model leaves out path exceptions that are given with
   ``-through`` or ``-to``, as the tool warns when it writes the model, so the
   model can be tighter than the layout.
-- The SPEF files are not compared with another extractor beyond the
-  average above, and the three corners share one model.
+- The SPEF files equal the sign-off runs' extraction; neither was compared
+  with a field solver or a third extractor, and the three corners share the
+  rules' one model.
+- The top's sign-off runs timed the partitions with the flow's own views
+  (its extraction, ``func`` constraints), not with the delivered views,
+  whose check is the comparison with flat timing above. ``make
+  flat-timing``, one of the parts of ``make signoff``, also reads the
+  flow's extraction (setup +13.5 ps, hold +10.1 ps); read on the sign-off
+  runs' extraction in ``make handoff``, the whole block has +23.7 ps of
+  setup slack at SS and +8.9 ps of hold slack at FF.
 - The GDS has not been checked in a chip context. The SRAM cells are empty
   in it, and the sign-off command's DRC ran on the windows that it draws.
 - Figures through the SRAM rest on its typical-only model and are estimates.
