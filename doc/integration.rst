@@ -793,9 +793,13 @@ What was not checked
   at SS). Each partition pin is a lumped load, 2.1 to 3.4 ps pessimistic on
   each top driver of a ``scan_en`` pin. Views of each copy with its index
   held were not made.
-- The top's timing model leaves out path exceptions that are given with
-  ``-through`` or ``-to``, as the tool warns when it writes the model, so the
-  model can be tighter than the layout.
+- The top's ``func`` views leave out the path exceptions that are given
+  with ``-to`` (the bound on ``scan_out`` and those between the two clocks),
+  as the tool warns when it writes them, so they can be tighter than the
+  layout; the ``shift`` views and the partition's views lose none. Writing
+  the top's views, the tool also warns that the model cannot know which
+  partition pins one net drives together, nor how the tied ``part_index``
+  pins hold gates inside the partitions, the cause above.
 - The SPEF files equal the sign-off runs' extraction; neither was compared
   with a field solver or a third extractor, and the three corners share the
   rules' one model.
