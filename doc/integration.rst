@@ -765,9 +765,17 @@ selected slots that was not traced. Bit 193 from ``u_part_2`` into
      - 226.8
      - 230.6
 
-The launching side differs by 0.7 to 1.0 ps: the view's clock-to-output
-arc drives the channel and the receiving view's pin as lumped loads. The
-rest is the capturing view's setup arc: written again with ``part_index``
+The clock reaches the launching partition at the same time in both
+readings, with 18.1 ps of slew at its pin. The output net holds 2.01 to
+2.16 fF in both: the view splits it into its pin's own 1.19 fF (the
+partition's wire from its output buffer, which is also the first point of
+the arc's load axis), the channel's 0.42 fF and the receiving view's pin,
+0.40 to 0.55 fF. The view's rising clock-to-output table gives 395.2 ps at
+that slew and load, and the top's 1.05 derate makes it 414.9 ps, the arc
+that the path reads; the table holds no derate of its own, so none is
+counted twice. The launching side thus differs by 0.7 to 1.0 ps, the
+lumped loads against the wire's resistance in flat timing. The rest is
+the capturing view's setup arc: written again with ``part_index``
 held at 3, the index that ``u_part_3`` is tied to
 (``make handoff-index-study``), the first point of its setup table falls
 from 25.3 to 13.9 ps when the data rises and from 28.4 to 24.7 ps when it
@@ -779,9 +787,8 @@ measured limit of the view, pessimistic by up to 11.5 ps on a bus input's
 setup; the worst of the readings differ by 4.3 ps on this slot (226.3
 against 230.6 ps), since each reading's worst is in another transition.
 
-The derate is counted once, as in release 1.0: the views' clock-to-output
-tables hold no derate, and the top's constraints derate the arc; the setup
-and hold tables hold the partition's derates, and the top derates no check.
+The setup and hold tables hold the partition's own derates, and the top
+derates no check, so those too are counted once.
 
 What was not checked
 ~~~~~~~~~~~~~~~~~~~~
