@@ -9,18 +9,21 @@ pins at the west end, and feed its supply from above on M9. The partition's
 views are delivered as well, because the top's GDS and netlist refer to it.
 
 ``make handoff`` writes every view into ``build/handoff/LEVEL/``. Release
-1.0.1 delivers the layout of release 1.0 bit for bit with views of both
-chip modes on the sign-off runs' extraction. Unless a table names another
-source, its figures come from the ``make signoff`` run of commit ``83ed528``
-recorded in ``runs/signoff.csv``, whose layout both releases build, and
-from ``make handoff`` of release 1.0.1 on that layout. The README names the
-commit of each release and the runs made there. Figures that rest on the
-SRAM's timing or power model are estimates (see `SRAM`_).
+1.0.1 (commit ``c32a78a``) delivers the layout of release 1.0 bit for bit
+with views of both chip modes on the sign-off runs' extraction. Each table
+names the run of the release commit that gave its figures: ``make signoff``
+of release 1.0.1 is ``make signoff SIGNOFF_FLAGS=--release`` from a clean
+clone of commit ``c32a78a`` with an empty build folder, and ``make
+handoff`` of release 1.0.1 is ``make handoff`` after it in the same clone.
+Every figure of that ``make signoff`` equals the record of release 1.0
+(``runs/signoff.csv``, commit ``83ed528``), and the final DEFs of both
+levels have release 1.0's hashes. Figures that rest on the SRAM's timing or
+power model are estimates (see `SRAM`_).
 
 Outline and placement
 ---------------------
 
-.. list-table:: Outlines (abstract LEF, commit ``83ed528``)
+.. list-table:: Outlines (abstract LEF, ``make signoff`` of release 1.0.1, commit ``c32a78a``)
    :header-rows: 1
 
    * - level
@@ -44,7 +47,7 @@ Inside the top the six partitions stand in one row on a south strip of
 1.08 um, with a north margin of 6.48 um above them. They are placed in the
 order of their index, unmirrored and fixed.
 
-.. list-table:: Partitions in the top (final DEF of the top, commit ``83ed528``)
+.. list-table:: Partitions in the top (final DEF of the top, ``make signoff`` of release 1.0.1, commit ``c32a78a``)
    :header-rows: 1
 
    * - instance
@@ -71,7 +74,7 @@ blockage covers the partitions and the channels (x from 26.352 to
 Layers
 ~~~~~~
 
-.. list-table::
+.. list-table:: Layers (final layouts, ``make signoff`` of release 1.0.1, commit ``c32a78a``)
    :header-rows: 1
 
    * - layers
@@ -111,7 +114,7 @@ deep. The table counts the pins of each group by edge and layer, as the
 abstract shows them. Positions are along the edge, from the south end of the
 west and east edges and from the west end of the south and north edges.
 
-.. list-table:: Top pins (abstract LEF, commit ``83ed528``)
+.. list-table:: Top pins (abstract LEF, ``make signoff`` of release 1.0.1, commit ``c32a78a``)
    :header-rows: 1
 
    * - edge
@@ -155,7 +158,7 @@ every pin is in the abstract LEF.
 Timing budgets
 ~~~~~~~~~~~~~~
 
-.. list-table:: Budgets of the top's ports
+.. list-table:: Budgets of the top's ports (the project's constraints of release 1.0.1)
    :header-rows: 1
 
    * - ports
@@ -216,7 +219,7 @@ credit is folded into the figure as well, taken from ``-max`` and added to
 ``-min``. The head of each file lists the reference registers and their
 arrivals.
 
-.. list-table:: Reference registers of the top's budgets, clock arrival early and late (hand-off constraints, ``make handoff`` of release 1.0.1)
+.. list-table:: Reference registers of the top's budgets, clock arrival early and late (hand-off constraints, ``make handoff`` of release 1.0.1, commit ``c32a78a``)
    :header-rows: 1
 
    * - corner
@@ -248,7 +251,7 @@ partition and to the register groups of both end regions. ``reg_clk`` is
 delayed at its port to about the latency of ``core_clk``, because both
 clocks run in phase in ``shift``.
 
-.. list-table:: Mean clock latency from the clock pin of each level
+.. list-table:: Mean clock latency from the clock pin of each level (each row names its run of release 1.0.1)
    :header-rows: 1
 
    * - sinks
@@ -260,22 +263,22 @@ clocks run in phase in ``shift``.
      - 536.9 ps
      - 406.4 ps
      - 332.1 ps
-     - sign-off run of the top
+     - sign-off run of the top in ``make signoff`` of release 1.0.1, commit ``c32a78a``
    * - top registers on ``reg_clk``
      - 634.2 ps
      - 444.9 ps
      - 337.6 ps
-     - sign-off run of the top
+     - sign-off run of the top in ``make signoff`` of release 1.0.1, commit ``c32a78a``
    * - partition flops, from the top's ``core_clk`` pin
      - 529.1 to 540.1 ps
      - 405.1 to 408.9 ps
      - 332.3 to 339.4 ps
-     - ``make flat-timing``, commit ``83ed528``
+     - ``make flat-timing`` in ``make signoff`` of release 1.0.1, commit ``c32a78a``
    * - partition flops, from the partition's ``core_clk`` pin
      - 194.9 ps
      - 153.6 ps
      - 132.0 ps
-     - sign-off run of the partition
+     - sign-off run of the partition in ``make signoff`` of release 1.0.1, commit ``c32a78a``
 
 The registers on port paths stand within 22.1 ps of the mean at the top and
 within 11.1 ps at the partition, against the specification's 30 ps (sign-off
@@ -296,7 +299,7 @@ Supply
 The top's grid runs M7 straps over the whole die, and M8 and M9 carry
 supply only.
 
-.. list-table:: Top supply grid (final layout, commit ``83ed528``)
+.. list-table:: Top supply grid (final layout, ``make signoff`` of release 1.0.1, commit ``c32a78a``)
    :header-rows: 1
 
    * - layer
@@ -318,7 +321,7 @@ checkerboard, and its IR-drop figures rest on that pattern. The end rails
 on M1 and M2 at the west and east edges are pins as well, but they are
 not meant as connections.
 
-.. list-table:: Power of the workload run and static IR drop at 0.7 V
+.. list-table:: Power of the workload run and static IR drop at 0.7 V (each row names its run of release 1.0.1)
    :header-rows: 1
 
    * - level
@@ -330,22 +333,22 @@ not meant as connections.
      - 63.7 mW
      - 0.58% (4.05 mV)
      - 0.8%
-     - sign-off run of the partition
+     - sign-off run of the partition in ``make signoff`` of release 1.0.1, commit ``c32a78a``
    * - ``pdm_top``, partitions included
      - 388.8 mW
      - 0.89% (6.24 mV)
      - 2.2%
-     - sign-off run of the top
+     - sign-off run of the top in ``make signoff`` of release 1.0.1, commit ``c32a78a``
    * - both levels, VSS
      -
      - 1.32% (9.21 mV)
      - 3%
-     - ``make ir-sum``, commit ``83ed528``
+     - ``make ir-sum`` in ``make signoff`` of release 1.0.1, commit ``c32a78a``
    * - both levels, VDD
      -
      - 1.47% (10.29 mV)
      - 3%
-     - ``make ir-sum``, commit ``83ed528``
+     - ``make ir-sum`` in ``make signoff`` of release 1.0.1, commit ``c32a78a``
 
 Power is that of the testbench's sustained workload (2,961 ns), and each
 SRAM counts at 3 mW. The drops of the two levels add, so the 3% of each rail
@@ -361,7 +364,7 @@ it is in reset from the fourth rising edge after the pin falls. Hold each
 low for at least four cycles of its clock. With ``scan_mode`` at 1 each
 synchronizer is bypassed, so the tester controls the resets directly.
 
-.. list-table:: Scan (floorplan check and scan shift simulation of the final layout, commit ``83ed528``)
+.. list-table:: Scan (floorplan check and scan shift simulation of the final layout, ``make signoff`` of release 1.0.1, commit ``c32a78a``)
    :header-rows: 1
 
    * - item
@@ -414,7 +417,7 @@ project's checks failing on its bad cases in ``tests/cases/``. The SPEF
 check reads the sign-off runs' extraction (``build/signoff/LEVEL/parasitics/``),
 so ``make handoff`` follows ``make signoff``.
 
-.. list-table::
+.. list-table:: Hand-off files, how each is made and checked (``make handoff`` of release 1.0.1, commit ``c32a78a``)
    :header-rows: 1
 
    * - file
@@ -479,7 +482,7 @@ not delivered: the views above replace them for the chip.
 Views for each chip mode
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-.. list-table::
+.. list-table:: Views and constraints for each chip mode (``make handoff`` of release 1.0.1, commit ``c32a78a``)
    :header-rows: 1
 
    * - chip mode
@@ -496,11 +499,11 @@ Views for each chip mode
      - ``scan_mode`` at 1, ``scan_en`` free
 
 The SPEF of a corner serves both modes. The two modes' views differ in the
-arcs below (``make handoff`` of release 1.0.1, SS; TT and FF hold the same
+arcs below (``make handoff`` of release 1.0.1, commit ``c32a78a``, SS; TT and FF hold the same
 arcs). Every view has the clock tree arcs of its clock pins and a
 clock-to-output arc on every ``scan_out`` pin.
 
-.. list-table:: Arcs of the scan and reset pins
+.. list-table:: Arcs of the scan and reset pins (``make handoff`` of release 1.0.1, commit ``c32a78a``, SS)
    :header-rows: 1
 
    * - level and pins
@@ -556,7 +559,7 @@ same rules and via resistances. On the same final layouts it reads more
 capacitance, most of it on short nets, on the lower metals and at vias
 (``LEVEL_extraction.txt`` and ``runs/021-handoff-views.rst``):
 
-.. list-table:: The flow's extraction against the hand-off SPEF (``make handoff`` of release 1.0.1)
+.. list-table:: The flow's extraction against the hand-off SPEF (``make handoff`` of release 1.0.1, commit ``c32a78a``)
    :header-rows: 1
 
    * - figure
@@ -595,7 +598,7 @@ a later release could close on the sign-off extractor instead (see
 Cell list and Vt
 ~~~~~~~~~~~~~~~~
 
-.. list-table:: Final layout (cell reports, commit ``83ed528``)
+.. list-table:: Final layout (cell reports, ``make handoff`` of release 1.0.1, commit ``c32a78a``)
    :header-rows: 1
 
    * - item
@@ -632,7 +635,7 @@ each partition as its timing view of that mode, as the chip will, and once
 flat with the partition's netlist and wires in each instance. Both read the
 hand-off SPEF of the corner and the project's constraints of the mode.
 
-.. list-table:: Worst slack of the top's paths (``pdm_top_timing_views.txt``, ``make handoff`` of release 1.0.1)
+.. list-table:: Worst slack of the top's paths (``pdm_top_timing_views.txt``, ``make handoff`` of release 1.0.1, commit ``c32a78a``)
    :header-rows: 1
 
    * - mode and corner
@@ -735,7 +738,7 @@ selected slots that was not traced. Bit 193 from ``u_part_2`` into
 ``u_part_3``, a selected slot, was measured in both transitions at SS
 (``HANDOFF_TRACE``):
 
-.. list-table:: Bit 193 from ``u_part_2`` to ``u_part_3`` at SS, ``func`` (``make handoff`` of release 1.0.1), ps
+.. list-table:: Bit 193 from ``u_part_2`` to ``u_part_3`` at SS, ``func`` (``make handoff`` of release 1.0.1, commit ``c32a78a``), ps
    :header-rows: 1
 
    * - item

@@ -5,9 +5,9 @@ Release 1.0 delivered timing views of ``func`` alone, written on the layout
 flow's own extraction, which reads more capacitance than the extraction that
 timed the sign-off runs. This record covers release 1.0.1, which keeps the
 layout of release 1.0 bit for bit and changes the views, their scripts and
-the documents. Every figure below was read on the final layouts of commit
-``83ed528`` (the layout of both releases), in ``make handoff`` unless a
-command is named.
+the documents. Every figure below was read on the final layouts of release
+1.0.1 (commit ``c32a78a``), whose DEFs have the hashes of release 1.0's, in
+``make handoff`` at that commit unless a command is named.
 
 Extraction
 ----------
@@ -27,9 +27,9 @@ resistance).
 The layout tool's extraction was run again on the top's final database with
 each option that could bear on the difference: ``-coupling_threshold 0.1``,
 ``-cc_model 10``, ``-context_depth 5`` and ``-lef_res`` left every net's
-capacitance as it was (30.903 pF in all). Its older engine versions
-(``set_extraction_version``) read 30.577 pF with three of them and 30.903 pF
-with the fourth, against 29.278 pF at sign-off. No setting brought it to the
+capacitance as it was (30.903 pF in all). Its older engine versions, which
+a script of the tool can choose (``tools/README.rst``), read 30.577 pF with
+three of them and 30.903 pF with the fourth, against 29.278 pF at sign-off. No setting brought it to the
 sign-off figures.
 
 Where the two differ, by the reference's capacitance of the net
@@ -175,3 +175,16 @@ lacks, a rule that names no pin, a table value that is no number, corners
 with different arcs and another cell name. ``scripts/compare_views.py``
 fails when a reading's reference or measured paths are missing or differ
 between the readings.
+
+Release runs
+------------
+
+A first ``make signoff SIGNOFF_FLAGS=--release`` from a clean clone of
+commit ``9c4f0f9`` passed every part (partition 29 checks, top 30, in
+6,217 s), with final DEFs of release 1.0's hashes, and ``make handoff``
+there passed every check in 460 s. That commit, however, lacked the code
+that measures the named paths in ``scripts/view_timing.tcl`` and
+``scripts/compare_views.py``, which had been left out of its commit, so its
+comparison file had no measured paths. The release was made again at commit
+``c32a78a``, which holds that code; the README gives the verdicts of that
+run.

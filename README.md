@@ -10,6 +10,43 @@ copies of one hardened partition, `pdm_partition`, in a single row.
 
 ![Routed top level, metals M2 to M5: six partitions in a row between the west and east end regions, each with its two SRAMs at the south edge](doc/images/pdm_top.png)
 
+## Release 1.0.1
+
+Release 1.0.1 is commit `c32a78a`. It keeps the layout of release 1.0
+bit for bit and delivers timing views of both chip modes, `func` and
+`shift`, on the extraction that timed the sign-off runs. RTL, testbench,
+reference model, design files and bench vectors are those of release 1.0,
+held by the lock.
+
+`make signoff SIGNOFF_FLAGS=--release` from a clean clone of commit
+`c32a78a` with an empty build folder and an empty HOME (R1) passed every
+part in 1 hour 44 minutes (6,262 s), and the final DEFs of both levels have release 1.0's
+hashes (SHA-256 `52b47aea789d243f...` for the partition, `50b1ba5c87a74c53...`
+for the top). Every figure of its sign-off reports equals the record of
+release 1.0 (`runs/signoff.csv`); only the simulators' run times differ.
+`make handoff` at the same commit (H1) built every view of both modes in
+8.5 minutes (512 s) and passed each of its checks; `make handoff-index-study` there
+wrote the study of `part_index`.
+
+| level | release bars (R1), commit `c32a78a` | `make handoff` (H1), commit `c32a78a` |
+|---|---|---|
+| `pdm_partition` | SIGNOFF PASS, 29 checks, `lock` and `record` included | SPEF equal to sign-off's at SS, TT and FF; views of `func` and `shift` pass their check; 6 constraint files pass; abstract matches the DEF |
+| `pdm_top` | SIGNOFF PASS, 30 checks, `lock`, `record`, `levels` and `goals` included | the same checks pass; top timed in both modes with the partition's views against flat timing |
+| scan shift, four-state, flat timing, level reports, IR sum | all pass | manifest of 41 files passes |
+
+`make handoff` rebuilds the views that chip integration takes into
+`build/handoff/LEVEL/`: the GDS, the abstract LEF, Liberty views for each
+mode at SS, TT and FF, the final netlist, SPEF at SS, TT and FF,
+stand-alone constraints for each mode and corner, the cell-list and Vt
+report, the top's timing read with the partition's views against flat
+timing in both modes, and a manifest of hashes. It checks each abstract
+against its layout, each set of views against the abstract and the arcs
+that its mode must hold, each SPEF against the sign-off run's extraction net
+by net, and each constraint file against the project's constraints.
+[doc/integration.rst](doc/integration.rst) is the guide for the engineer
+who places the block in the chip, and says which view serves which chip
+mode.
+
 ## Release 1.0
 
 Release 1.0 is commit `f80b24b`. Its RTL (frozen at `ee56602`),
@@ -17,8 +54,7 @@ constraints and flow are those of commit `83ed528`, whose `make signoff`
 from a clean clone with an empty build folder passed every part (S): both
 levels **SIGNOFF PASS**, the outline goals included, and every check of the
 project's own. The release commit adds the record of that run; the layout
-that it builds is the same, bit for bit. The commits after it change
-documents and the header text of the hand-off constraints only.
+that it builds is the same, bit for bit.
 
 | level | `make signoff` (S), commit `83ed528` | release bars (R), commit `f80b24b` |
 |---|---|---|
@@ -26,17 +62,8 @@ documents and the header text of the hand-off constraints only.
 | `pdm_top` | SIGNOFF PASS, 28 checks with `levels` and `goals` | SIGNOFF PASS, 30 checks, `lock` and `record` included |
 | scan shift, four-state, flat timing, level reports, IR sum | all pass | all pass |
 
-Nothing is listed in `signoff/pending`. The open items, none of which the
-sign-off command or the project's checks fail, are under [Status](#status).
-
-`make handoff` rebuilds the views that chip integration takes into
-`build/handoff/LEVEL/`: the GDS, the abstract LEF, Liberty at SS, TT and FF,
-the final netlist, SPEF at SS, TT and FF, stand-alone constraints for each
-mode and corner, the cell-list and Vt report, the top's timing read with the
-partition's views against flat timing, and a manifest of hashes. It checks
-each abstract against its layout and each constraint file against the
-project's constraints. [doc/integration.rst](doc/integration.rst) is the
-guide for the engineer who places the block in the chip.
+Release 1.0 delivered views of `func` alone, on the layout flow's own
+extraction.
 
 ## Targets and results
 
@@ -73,15 +100,16 @@ Runs: (S) `make signoff SIGNOFF_FLAGS=--record` from a clean clone of commit
 both levels (RTL frozen at `ee56602`), laid them out, ran both whole sign-off
 runs (recorded in `runs/signoff.csv`), the scan shift simulation on the
 final netlists, the four-state check, flat timing, the level reports and the
-IR-drop sum; the run took 1 hour 52 minutes (`runs/020-clean-signoff.rst`). (A) the flow's own reports of the layout that (S)
-built. (R) `make signoff SIGNOFF_FLAGS=--release` from a
-clean clone of commit `f80b24b` with an empty build folder and an empty HOME,
-which applies the release bars and compares every figure with the record of
-(S); it passed every part in 1 hour 50 minutes, and both levels' final DEFs
-have the hashes of (S). `make handoff` at the same commit built every view
-in 4 minutes: both abstracts match their layouts, the twelve constraint files
-time every port path as the project's constraints do, and the manifest
-passes.
+IR-drop sum; the run took 1 hour 52 minutes (`runs/020-clean-signoff.rst`).
+(A) the flow's own reports of the layout that (S) built. (R) `make signoff
+SIGNOFF_FLAGS=--release` from a clean clone of release 1.0, commit
+`f80b24b`, which applied the release bars and compared every figure with the
+record of (S). (R1) the same from a clean clone of release 1.0.1, commit
+`c32a78a`: the same layout, bit for bit, and the same figures, every one.
+The figures in the table are therefore those of (R1) as well. (H1) `make
+handoff` after (R1) in the same clone, which also read the flat timing of
+the whole block on the sign-off runs' extraction (setup +23.7 ps at SS, hold
++8.9 ps at FF; `doc/integration.rst`).
 
 ## Status
 
@@ -103,25 +131,42 @@ Closed:
 - one `make signoff` from a clean checkout, both levels SIGNOFF PASS with the
   outline goals, and every project check passing (S);
 - hand-off views of both levels and the integration notes
-  (`doc/integration.rst`, `make handoff`).
+  (`doc/integration.rst`, `make handoff`);
+- release 1.0.1: Liberty views of `func` and `shift` for each level and
+  corner, each set checked against its abstract and its mode's arcs; the
+  hand-off SPEF equal, net by net, to the sign-off runs' extraction; the
+  top timed in both modes with the partition's views against flat timing,
+  every difference over 5 ps traced to its cause on measured paths, and the
+  residue on selected bus slots traced to the view's free `part_index`
+  (`doc/integration.rst`, `runs/021-handoff-views.rst`);
+- the locked files now hold release 1.0's RTL, testbench, reference model,
+  design files and bench vectors as the frozen design, copied unchanged;
+  `signoff lock` passes.
 
 Open:
+
+- release 1.1, a functional ECO on the routed design of release 1.0 that
+  adds a hold bit for the Stokes tracker to `TRK_STEP`, is not started;
 
 - the sign-off command's DRC deck ran on the windows that it draws: 44 of
   the partition's 216 and 285 of the top's 1,425;
 - figures that rest on the SRAM (`fakeram7_128x64`) are estimates, because
   its timing model is typical-only and its power is the specification's
   3 mW; the GDS holds it as an empty cell for the chip's merge;
-- the partition's timing views are written in `func` with `part_index`
-  free: they carry no arcs from `scan_en` or through the reset bypass of
-  `scan_mode`, so shift timing into a partition is seen in flat timing
-  alone, and they read bus slots that a copy never selects, up to 80 ps
-  pessimistic; on selected slots views and flat timing still differ by up
-  to 5.1 ps, a residue that was measured but not traced
+- one timing view serves all six copies of the partition, so it leaves
+  `part_index` free: a bus input's setup arc is up to 11.5 ps pessimistic
+  on a slot that the copy selects and up to 79.4 ps on one that it never
+  selects, and each partition pin is a lumped load (2.1 to 3.4 ps on each
+  top driver of a partition's `scan_en`); views of each copy were not made
   (`doc/integration.rst`, "Timing views against flat timing");
-- the hand-off SPEF is the flow's extraction, whose capacitance on the top's
-  nets reads 15% higher per net on average (5.6% in total) than the sign-off
-  command's own (`doc/integration.rst`, "Views");
+- the layout flow closes timing on its own extraction, which reads 11.9%
+  more capacitance than the sign-off runs' in the partition and 5.6% more
+  at the top; the top's sign-off runs time the partitions with the flow's
+  views, and `make flat-timing` reads the flow's extraction too (on the
+  sign-off runs' extraction the whole block has +23.7 ps of setup and
+  +8.9 ps of hold slack, against +13.5 and +10.1 ps); closing on the
+  sign-off extractor is left to a later release
+  (`runs/021-handoff-views.rst`);
 - two further hold savings were measured on an earlier layout and not
   taken: stitching the chains again by clock leaf after the tree, and
   splitting the port hold budget between the two ends of a channel
@@ -152,9 +197,9 @@ runs at a fixed thread count (the `CI_*` variables of the Makefile), and
 synthesis and layout keep those of `make signoff`, so that CI builds the
 layout whose figures the record holds. A failure in any part fails CI once
 the other parts have ended, and the end of the log names the failed parts
-and checks. On a clean clone of commit `be9a557` with an empty HOME, CI passed in
-37 minutes, measured while the release run (R) shared the machine with
-8 cores; at commit `1d1ede8`, beside (S), it took 34.
+and checks. On a clean clone of commit `c32a78a` (release 1.0.1) with an empty HOME, CI
+passed in 34 minutes, measured while the release run (R1) shared the
+machine with 8 cores.
 
 For your own builds, make `build/` a link to a folder of your choice (for
 example under /var/cache); every stage then reruns only when the content of
@@ -172,12 +217,13 @@ its inputs changes.
 | `make eq-final` | equivalence of both final netlists against the RTL |
 | `make scan-sim xprop-sim flat-timing level-report ir-sum` | the project's own checks |
 | `make signoff` | both whole sign-off runs and the project's own checks; `SIGNOFF_FLAGS=--record` or `--release` |
-| `make handoff` | the hand-off views of both levels in `build/handoff/` |
+| `make handoff` | the hand-off views of both levels in `build/handoff/`, after `make signoff` |
+| `make handoff-index-study` | the partition's view with `part_index` held at one copy's tie, read against the delivered view |
 
 The project needs the machine's sign-off command `signoff`, and the synthesis,
 layout, simulation and equivalence tools named in [tools/README.rst](tools/README.rst),
-which also says which tool runs each step. Verilator, OpenROAD (pictures only),
-KLayout (the GDS merge), Python 3 with NumPy, and the ASAP7 platform of
+which also says which tool runs each step. Verilator, OpenROAD (pictures and
+the hand-off SPEF), KLayout (the GDS merge), Python 3 with NumPy, and the ASAP7 platform of
 OpenROAD-flow-scripts under `$FLOW_HOME` are used as installed.
 
 ## Documents
