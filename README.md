@@ -16,7 +16,7 @@ Release 1.0.1 is commit `c32a78a`. It keeps the layout of release 1.0
 bit for bit and delivers timing views of both chip modes, `func` and
 `shift`, on the extraction that timed the sign-off runs. RTL, testbench,
 reference model, design files and bench vectors are those of release 1.0,
-held by the lock.
+held by the lock. The commits after it change documents only.
 
 `make signoff SIGNOFF_FLAGS=--release` from a clean clone of commit
 `c32a78a` with an empty build folder and an empty HOME (R1) passed every
