@@ -295,7 +295,8 @@ register has no effect. Every register is reset by ``core_rst_n`` alone.
      - RW
      - 4
      - partition ``k-1``
-     - bits [3:0] ``E``, tracker step size ``2^-(E+4)``
+     - bits [3:0] ``E``, tracker step size ``2^-(E+4)``; bit 4 ``HOLD``
+       (from release 1.1), 1 holds the tracker's normal
    * - 0xk01
      - ``MTX_SEL``
      - RW
@@ -344,11 +345,48 @@ Here ``k`` is 1 to 6 for partitions 0 to 5.
 A register setting takes effect as follows.
 
 * ``TRK_STEP`` acts on the next symbol that enters the tracker.
+* ``TRK_STEP.HOLD`` (from release 1.1) acts like the step size, on the next
+  symbol that enters the tracker. See the next section.
 * ``MTX_SEL`` acts from the next block boundary of the delayed stream, so a
   whole block is always rotated by one matrix.
 * ``CPE_LANEn`` acts from the next cycle, on whole windows: a window's sum is
   formed with one setting. The latency does not change.
 * The shadow maps act only through ``COMMIT``.
+
+Tracker hold (from release 1.1)
+-------------------------------
+
+Release 1.1 adds bit 4 of ``TRK_STEP``, ``HOLD``: read-write, reset 0 by
+``core_rst_n`` like every register. Bits [3:0] keep their meaning, and bits
+[31:5] still read 0. Release 1.0 reads bit 4 as 0 and ignores a write of it.
+Firmware sets ``HOLD`` to keep a partition's polarization estimate while it
+changes the crossbar maps or measures the output with a fixed rotation.
+
+* A valid symbol that enters partition ``k-1``'s Stokes tracker while its
+  ``HOLD`` is 1 makes no update: the normal keeps its value. Like the step
+  size, the bit is taken with the symbol as it enters the tracker, so a
+  symbol that entered before the write still makes its update, at most
+  ``TRK_SNAP_LAT`` cycles later.
+* Everything else runs as before: block boundaries, the matrix unit, the
+  lanes and the latency. Each block is rotated by the matrix of the held
+  normal.
+* While ``HOLD`` is 1, a block boundary at which no update has reached the
+  normal since the previous snapshot starts no new matrix, and the matrix unit
+  keeps the one it has. So every block after the first held one is rotated by
+  exactly the same matrix. Turning a matrix of the same normal to the previous
+  one again can change its last bit from block to block, which a fixed
+  rotation must not do. ``HOLD`` is read at the edge at which the block's
+  first symbol reaches the normal.
+* Writing ``HOLD`` back to 0 resumes updates from the next symbol that enters
+  the tracker, starting from the held normal.
+* A ``core_clk`` reset clears ``HOLD`` and returns the normal to its reset
+  value, as for every register.
+* The other partitions are not affected: each has its own ``HOLD``. A
+  partition whose ``MTX_SEL`` selects a held neighbor's matrix gets that
+  held matrix.
+* The tracking loop keeps its bound: at most 13 cycles from a sample's arrival
+  to the updated normal, with the normal's accumulate-and-saturate in one
+  cycle.
 
 Crossbar commit
 ---------------
