@@ -64,17 +64,36 @@ signoff-routed: layout
 # Every check of the sign-off command, partition first, then the project's own
 # checks. Every part runs even when an earlier one fails, so that one run lists
 # every miss; the target fails at the end. SIGNOFF_FLAGS takes --release or --record.
+#
+# Release 1.0 and the ECO of release 1.1 run side by side, each on half the
+# cores; release 1.1 starts once both layouts stand.
 SIGNOFF_FLAGS ?=
-.PHONY: signoff
-signoff: layout
-	@failed=""; \
-	run() { part=$$1; shift; echo "signoff: $$part"; "$$@" || failed="$$failed $$part"; }; \
+SIGNOFF_RELEASE_CORES ?= 7
+.PHONY: signoff signoff-1.0 signoff-1.1
+signoff: layout eco-layout
+	@$(MAKE) --no-print-directory -j 2 signoff-1.0 signoff-1.1 SIGNOFF_CORES=$(SIGNOFF_RELEASE_CORES) \
+	  FLAT_THREADS=$(SIGNOFF_RELEASE_CORES) SIM_THREADS=2
+	@echo "signoff: every part of both releases passed"
+
+signoff_run = failed=""; \
+  run() { part=$$1; shift; echo "signoff: $$part"; "$$@" || failed="$$failed $$part"; }
+
+signoff-1.0:
+	@$(signoff_run); \
 	run pdm_partition $(SIGNOFF) run signoff/pdm_partition.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS); \
 	run pdm_top $(SIGNOFF) run signoff/pdm_top.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS); \
 	run scan-sim $(MAKE) scan-sim SCAN_STAGE=final; \
 	for part in xprop-sim flat-timing level-report ir-sum; do run $$part $(MAKE) $$part; done; \
-	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
-	echo "signoff: every part passed"
+	if [ -n "$$failed" ]; then echo "signoff: release 1.0 failed:$$failed"; exit 1; fi; \
+	echo "signoff: every part of release 1.0 passed"
+
+signoff-1.1:
+	@$(signoff_run); \
+	run pdm_partition_eco $(SIGNOFF) run signoff/pdm_partition_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS); \
+	run pdm_top_eco $(SIGNOFF) run signoff/pdm_top_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS); \
+	for part in eco-top-unchanged scan-sim-eco xprop-sim-eco flat-timing-eco ir-sum-eco; do run $$part $(MAKE) $$part; done; \
+	if [ -n "$$failed" ]; then echo "signoff: release 1.1 failed:$$failed"; exit 1; fi; \
+	echo "signoff: every part of release 1.1 passed"
 
 # Hand-off views of both levels for the chip's integration: GDS, abstract
 # LEF, final netlist, extracted SPEF at each corner and its comparison with
@@ -92,6 +111,8 @@ HANDOFF_KIT ?= $(FLOW_HOME)/platforms/asap7
 HANDOFF_SRAM_VIEWS ?= $(HANDOFF_KIT)/lef/fakeram7_128x64.lef $(HANDOFF_KIT)/lib/NLDM/fakeram7_128x64.lib
 # The sign-off runs whose extraction the hand-off SPEF must equal
 HANDOFF_SIGNOFF_DIR ?= build/signoff
+HANDOFF_SIGNOFF_pdm_partition ?= $(HANDOFF_SIGNOFF_DIR)/pdm_partition
+HANDOFF_SIGNOFF_pdm_top ?= $(HANDOFF_SIGNOFF_DIR)/pdm_top
 
 # The hand-off SPEF is extracted in OpenROAD, the extractor of the sign-off runs
 OPENROAD ?= openroad
@@ -171,7 +192,7 @@ handoff: $(HANDOFF_GOALS)
 	@failed=0; $(foreach level,pdm_partition pdm_top,\
 	  for corner in $(HANDOFF_CORNERS); do \
 	    $(PYTHON) scripts/compare_spef.py --spef $(HANDOFF_DIR)/$(level)/$(level)_$$corner.spef \
-	      --reference $(HANDOFF_SIGNOFF_DIR)/$(level)/parasitics/$${corner^^}.spef || failed=$$((failed + 1)); \
+	      --reference $(HANDOFF_SIGNOFF_$(level))/parasitics/$${corner^^}.spef || failed=$$((failed + 1)); \
 	  done; \
 	  $(PYTHON) scripts/compare_spef.py --spef $(PNR_DIR)/$(level)/final.spef \
 	    --reference $(HANDOFF_DIR)/$(level)/$(level)_ss.spef --figures-only \
@@ -241,6 +262,18 @@ handoff: $(HANDOFF_GOALS)
 	  $(addprefix --named ,$(HANDOFF_SRAM_VIEWS))
 	$(PYTHON) scripts/handoff_manifest.py --folder $(HANDOFF_DIR)
 
+# Hand-off views of release 1.1 beside those of release 1.0: the top's
+# layout files of release 1.0 with the ECO's GDS and partition, checked
+# against the ECO's sign-off runs
+HANDOFF_ECO_DIR ?= build/handoff-1.1
+.PHONY: handoff-eco
+handoff-eco: eco-layout abstract-top
+	@set -e; for file in final.def final.odb final.v final.spef pdm_top.lef; do \
+	  cp $(PNR_TOP)/$$file $(ECO_TOP)/$$file; done
+	$(MAKE) --no-print-directory handoff PNR_DIR=$(ECO_PNR) HANDOFF_GOALS= HANDOFF_DIR=$(HANDOFF_ECO_DIR) \
+	  HANDOFF_WORK=$(HANDOFF_ECO_DIR).work HANDOFF_SIGNOFF_pdm_partition=build/signoff/pdm_partition_eco \
+	  HANDOFF_SIGNOFF_pdm_top=build/signoff/pdm_top_eco
+
 # The partition's func view at SS written with part_index held at one copy's
 # index, against the delivered view, which leaves part_index free: the arcs
 # of HANDOFF_STUDY_PINS in both. It reads the hand-off files as they are.
@@ -283,6 +316,76 @@ stage-area-self-test:
 .PHONY: doc-picture
 doc-picture: gds-top
 	$(PYTHON_EXE) scripts/layout_picture.py --gds $(PNR_TOP)/final.gds --out doc/images/pdm_top.png --width 1400 --top-layer M5
+
+# Release 1.1: the tracker hold ECO
+#
+# The patches of eco/ apply to a copy of the frozen sources, whose design
+# files name the patched copies. Release 1.0's sources stay as they are.
+include tools/eco.mk
+
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_COPIED := rtl model tb tests designs
+ECO_CASES := hold
+
+# Apply the patches to a fresh copy, then update the working copy only where
+# content changed, so that later steps see content, not dates
+.PHONY: eco-src
+eco-src:
+	@rm -rf $(ECO_SRC).new && mkdir -p $(ECO_SRC).new
+	@cp -r $(ECO_COPIED) $(ECO_SRC).new/
+	@set -e; for patch in $(ECO_PATCHES); do \
+	  patch --quiet --fuzz=0 --no-backup-if-mismatch -p1 -d $(ECO_SRC).new < $$patch \
+	    || { echo "eco: $$patch does not apply"; exit 1; }; \
+	done
+	@sed -i -E -e 's#"(rtl|tb|tests|model)/#"$(ECO_SRC)/\1/#g' \
+	  -e 's#"(\+test=[^"]*)"#"\1 +cases=$(ECO_SRC)/tests/cases"#' $(ECO_SRC).new/designs/*.json
+	@cd $(ECO_SRC).new && $(PYTHON) tests/cases/gen_cases.py $(ECO_CASES) > /dev/null
+	@mkdir -p $(ECO_SRC) && rsync -rc --delete --exclude build $(ECO_SRC).new/ $(ECO_SRC)/ && rm -rf $(ECO_SRC).new
+	@echo "eco: $(words $(ECO_PATCHES)) patches applied to $(ECO_SRC)"
+
+# The source checks of the patched copy
+.PHONY: eco-unit eco-model-test eco-bench
+eco-unit: eco-src
+	cd $(ECO_SRC) && bash tests/unit/run_tracker.sh && bash tests/unit/run_lane.sh && bash tests/unit/run_smoke.sh
+
+eco-model-test: eco-src
+	cd $(ECO_SRC) && $(PYTHON) tests/test_model.py
+
+eco-bench: eco-src
+	cd $(ECO_SRC) && BENCH_BUILD=build/tb bash tests/run_bench.sh
+
+# The project's own checks on release 1.1: the scan chains through the ECO's
+# partition, four-state runs of the patched RTL, flat timing with the new
+# partition in every slot, and the rail drop over both levels
+.PHONY: scan-sim-eco xprop-sim-eco flat-timing-eco ir-sum-eco eco-top-unchanged
+eco-top-unchanged: eco-layout
+	@if cmp -s $(PNR_TOP)/final.def $(ECO_TOP)/final.def; then \
+	  echo "PASS top layout: $(ECO_TOP)/final.def is release 1.0's, $$(sha256sum < $(ECO_TOP)/final.def | cut -c1-16)"; \
+	else echo "FAIL top layout: $(ECO_TOP)/final.def differs from release 1.0's"; exit 1; fi
+
+scan-sim-eco: eco-layout
+	$(sim_env) SCAN_STAGE=final SCAN_PARTITION_NETLIST=$(ECO_PART)/final.v SCAN_BUILD=$(ECO_DIR)/xsim/scan \
+	  bash tests/scan/run_scan.sh
+
+xprop-sim-eco: eco-src
+	$(sim_env) XPROP_RTL=$(ECO_SRC)/rtl XPROP_BUILD=$(ECO_DIR)/xsim/xprop bash tests/xprop/run_xprop.sh
+
+flat-timing-eco: eco-layout
+	$(MAKE) --no-print-directory flat-timing FLAT_GOALS= FLAT_PART_DIR=$(ECO_PART) FLAT_DIR=$(ECO_DIR)/flat
+
+ir-sum-eco:
+	$(MAKE) --no-print-directory ir-sum IR_PARTITION_REPORT=build/signoff/pdm_partition_eco/report.json \
+	  IR_TOP_REPORT=build/signoff/pdm_top_eco/report.json REPORT_DIR=$(ECO_DIR)/reports
+
+# Sign-off groups of the ECO's configurations
+.PHONY: signoff-function-eco signoff-mutants-eco
+signoff-function-eco: eco-src
+	$(SIGNOFF) run signoff/pdm_partition_eco.toml --only $(SIGNOFF_FUNCTION) -j $(SIGNOFF_CORES) --out build/signoff/pdm_partition_eco.function
+	$(SIGNOFF) run signoff/pdm_top_eco.toml --only $(SIGNOFF_FUNCTION) -j $(SIGNOFF_CORES) --out build/signoff/pdm_top_eco.function
+
+signoff-mutants-eco: eco-src
+	$(SIGNOFF) run signoff/pdm_partition_eco.toml --only mutants -j $(SIGNOFF_CORES) --out build/signoff/pdm_partition_eco.mutants
+	$(SIGNOFF) run signoff/pdm_top_eco.toml --only mutants -j $(SIGNOFF_CORES) --out build/signoff/pdm_top_eco.mutants
 
 # Everything that a landing must pass
 #
@@ -352,13 +455,27 @@ ci-eq-partition: final-partition
 ci-eq-top: final-top | ci-eq-partition
 	$(MAKE) eq-top NETLIST=$(PNR_TOP)/final.v
 
+# Release 1.1: the ECO's source checks, its layout on release 1.0's, the
+# frozen checks of both levels against release 1.0 and the scan chains
+CI_FUNCTION_ECO = ci-function-partition_eco ci-function-top_eco
+CI_FROZEN_ECO = ci-frozen-partition_eco ci-frozen-top_eco
+
+$(CI_FUNCTION_ECO): ci-function-%: eco-src
+	$(call ci_signoff,$*,function,--only $(SIGNOFF_FUNCTION),$(CI_FUNCTION_CORES))
+
+$(CI_FROZEN_ECO): ci-frozen-%: eco-layout
+	$(call ci_signoff,$*,frozen,--only frozen,$(CI_EARLY_CORES))
+
+CI_ECO = $(CI_FUNCTION_ECO) eco-unit eco-model-test eco-bench xprop-sim-eco eco-layout $(CI_FROZEN_ECO) \
+  eco-top-unchanged scan-sim-eco
+
 # The sign-off runs of the sources read a final DEF where one exists. They
 # come first, so that make starts them before the layout writes one.
 CI_PARTS = $(CI_MUTANTS) $(CI_FUNCTION) signoff-lock unit model-test xprop-sim \
   cells synth-partition synth-top cellrpt-partition cellrpt-top pnr check-floorplan scan-sim \
-  $(CI_EARLY) layout $(CI_EQ) $(CI_ROUTED) handoff-self-test stage-area-self-test
+  $(CI_EARLY) layout $(CI_EQ) $(CI_ROUTED) handoff-self-test stage-area-self-test $(CI_ECO)
 
-.PHONY: ci ci-parts $(CI_FUNCTION) $(CI_MUTANTS) $(CI_EARLY) $(CI_EQ) $(CI_ROUTED)
+.PHONY: ci ci-parts $(CI_FUNCTION) $(CI_MUTANTS) $(CI_EARLY) $(CI_EQ) $(CI_ROUTED) $(CI_FUNCTION_ECO) $(CI_FROZEN_ECO)
 ci:
 	$(MAKE) -j $(CI_JOBS) --keep-going ci-parts SYNTH_THREADS=$(CI_SYNTH_THREADS) \
 	  PNR_THREADS=$(CI_PNR_THREADS) SIM_THREADS=$(CI_SIM_THREADS) EQ_THREADS=$(CI_EQ_THREADS)
