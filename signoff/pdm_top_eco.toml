@@ -13,6 +13,7 @@ name = "pdm_partition"
 lef = "build/eco/pnr/pdm_partition/pdm_partition.lef"
 gds = "build/eco/pnr/pdm_partition/final.gds"
 lib = { slow = "build/eco/pnr/pdm_partition/pdm_partition_ss.lib", typical = "build/eco/pnr/pdm_partition/pdm_partition_tt.lib", fast = "build/eco/pnr/pdm_partition/pdm_partition_ff.lib" }
+report = "build/signoff/pdm_partition_eco/report.json"
 
 # The top's layout is release 1.0's, its DEF a copy of that file. The
 # sign-off command refuses a start layout that equals the final one, so the
