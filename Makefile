@@ -91,7 +91,7 @@ signoff-1.1:
 	@$(signoff_run); \
 	run pdm_partition_eco $(SIGNOFF) run signoff/pdm_partition_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS); \
 	run pdm_top_eco $(SIGNOFF) run signoff/pdm_top_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS); \
-	for part in eco-top-unchanged scan-sim-eco xprop-sim-eco flat-timing-eco ir-sum-eco; do run $$part $(MAKE) $$part; done; \
+	for part in eco-top-unchanged scan-sim-eco xprop-sim-eco flat-timing-eco ir-sum-eco eco-mutants; do run $$part $(MAKE) $$part; done; \
 	if [ -n "$$failed" ]; then echo "signoff: release 1.1 failed:$$failed"; exit 1; fi; \
 	echo "signoff: every part of release 1.1 passed"
 
@@ -376,6 +376,13 @@ flat-timing-eco: eco-layout
 ir-sum-eco:
 	$(MAKE) --no-print-directory ir-sum IR_PARTITION_REPORT=build/signoff/pdm_partition_eco/report.json \
 	  IR_TOP_REPORT=build/signoff/pdm_top_eco/report.json REPORT_DIR=$(ECO_DIR)/reports
+
+# Mutants of the lines that release 1.1 changes, against the testbench
+ECO_MUTANT_JOBS ?= 2
+.PHONY: eco-mutants
+eco-mutants: eco-src
+	$(PYTHON) scripts/eco_mutants.py --source $(ECO_SRC) --mutants tests/cases/eco_mutants.txt \
+	  --work $(ECO_DIR)/mutants --jobs $(ECO_MUTANT_JOBS) --out $(ECO_DIR)/mutants/report.txt
 
 # Sign-off groups of the ECO's configurations
 .PHONY: signoff-function-eco signoff-mutants-eco
