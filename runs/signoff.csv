@@ -16,6 +16,23 @@ pdm_partition,setup_slack_ns,0.023931
 pdm_partition,synth_cells,68203
 pdm_partition,timed_endpoints,82436
 pdm_partition,wire_length_um,308494
+pdm_partition_eco,bench_cycles,4147
+pdm_partition_eco,bench_steady_end_ns,2504
+pdm_partition_eco,bench_steady_start_ns,1408
+pdm_partition_eco,bench_symbols_per_cycle,12
+pdm_partition_eco,cell_area_um2,11359.7
+pdm_partition_eco,core_area_um2,19579.6
+pdm_partition_eco,die_area_um2,19639.2
+pdm_partition_eco,excepted_endpoints,2012
+pdm_partition_eco,exceptions,7
+pdm_partition_eco,hold_slack_ns,0.008843
+pdm_partition_eco,max_delays_ns,0.714
+pdm_partition_eco,period_ns,0.714
+pdm_partition_eco,power_mw,63.7215
+pdm_partition_eco,setup_slack_ns,0.02394
+pdm_partition_eco,synth_cells,67768
+pdm_partition_eco,timed_endpoints,82446
+pdm_partition_eco,wire_length_um,308893
 pdm_top,bench_cycles,4147
 pdm_top,bench_steady_end_ns,2504
 pdm_top,bench_steady_start_ns,1408
@@ -33,3 +50,20 @@ pdm_top,setup_slack_ns,0.032016
 pdm_top,synth_cells,9907
 pdm_top,timed_endpoints,16979
 pdm_top,wire_length_um,186918
+pdm_top_eco,bench_cycles,4147
+pdm_top_eco,bench_steady_end_ns,2504
+pdm_top_eco,bench_steady_start_ns,1408
+pdm_top_eco,bench_symbols_per_cycle,12
+pdm_top_eco,cell_area_um2,1745.18
+pdm_top_eco,core_area_um2,137226
+pdm_top_eco,die_area_um2,137626
+pdm_top_eco,excepted_endpoints,424
+pdm_top_eco,exceptions,15
+pdm_top_eco,hold_slack_ns,0.019901
+pdm_top_eco,max_delays_ns,0.714
+pdm_top_eco,period_ns,0.714
+pdm_top_eco,power_mw,388.82
+pdm_top_eco,setup_slack_ns,0.032016
+pdm_top_eco,synth_cells,9907
+pdm_top_eco,timed_endpoints,16979
+pdm_top_eco,wire_length_um,186918
