@@ -398,6 +398,85 @@ generator prints how many estimate steps lie near the unwrap decision and
 how many sums are led by bit 14 in each lane and polarization, and whether
 the matrices stayed the identity.
 
+Release 1.1
+-----------
+
+Release 1.1 runs the testbench of ``eco/bench.patch`` on the patched copy in
+``build/eco/src`` (``make eco-bench``, ``make eco-unit``, ``make
+eco-model-test``). It adds run ``hold`` and keeps every earlier run, so the
+quick runner ``tests/run_bench.sh`` of the copy runs thirteen tests and the
+pair ``regs+test_mode``. The sign-off command allows twelve runs, so the
+design files of release 1.1 join ``regs`` and ``test_mode`` in one run,
+``+test=regs +then=test_mode``. After the first test the testbench asserts
+both resets, returns its checkers to their state at time zero, waits for
+the clocks' phases of time zero and runs the second test, whose edges then
+fall as in a run of its own. One verdict covers both. ``+cases=DIR`` reads
+the vectors from ``DIR`` instead of ``tests/cases``.
+
+Run ``hold`` is a bit-exact run under a polarization that drifts and turns
+(6e-4 and 4e-3 rad a cycle). Partition 0 uses step size 3 and partition 1
+selects partition 0's matrix. Each write of ``TRK_STEP`` falls in a gap of
+``chn_valid``. An early write starts as soon as the written trackers have
+taken the last symbol before the gap (3 edges after it is sampled, and 2
+more for each partition to the east) and must be acknowledged before the
+next block boundary reads ``HOLD`` (12 edges after that boundary's first
+symbol is sampled, and 2 more a partition), so that boundary is held. The
+testbench fails the run when a write is acknowledged after its limit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - input cycles (blocks)
+     - what happens
+   * - 0 to 255 (3 to 6)
+     - traffic
+   * - 256 (7)
+     - the block's first symbol, the only valid one of the block
+   * - 257 to 447, a gap
+     - ``HOLD`` set in partition 0 (bits 31 to 5 written as ones), early, so
+       the boundary of block 8 is held with an update since the last
+       snapshot and takes block 7's matrix
+   * - 448 to 768 (10 to 15)
+     - partition 0 held, partition 1 rotated by its matrix, the others
+       tracking
+   * - 769 to 975, a gap
+     - ``HOLD`` set in partition 4, early, then cleared in partition 0
+   * - 976 to 1279 (18 to 22)
+     - partition 0 tracks again, partition 4 held
+   * - 1280 to 1282 (23)
+     - the block's first cycle idle, then two free symbols
+   * - 1283 to 1359, a gap
+     - ``HOLD`` set in partition 0, early, so the boundary of block 24 is
+       held with an update that only the block's later symbols made
+   * - 1360 to 1799 (24 to 30)
+     - partitions 0 and 4 held, and both read back with ``HOLD`` at 1 and
+       bits 31 to 5 at 0
+   * - 1800
+     - ``core_rst_n`` low for five cycles, then a read of ``TRK_STEP`` of
+       partition 0 in the first cycle after the reset (``HOLD`` 0), six
+       blocks of traffic from the reset normal, and a read of partition 4
+
+The generator checks the model before it writes a file. Each block whose
+symbols are all held repeats the previous block's normal and matrix, each
+block of free symbols changes both, in every partition, and both holds and
+the release reach the outputs before the reset. Turning a held normal again
+must give a different matrix in some held block, so that the run tells a
+kept matrix from a new one, and at block 24 a kept matrix must change the
+outputs of partitions 0 and 1. The model takes a ``HOLD`` change from the
+gap's first idle cycle, while the register changes when the write lands. So
+each boundary whose ``HOLD`` read falls between the two must either have an
+update since the last snapshot or keep a matrix equal to a new one, and the
+generator raises otherwise. A release always has such reads, since a write
+takes 55 to 62 edges and boundaries are 64 apart. Every output cycle is
+compared bit for bit, 3,017 cycles in all. The run depends on its seed:
+the generator refuses a seed that loses one of these properties.
+
+``make eco-mutants`` plants each mutant of ``tests/cases/eco_mutants.txt``,
+one for every line that release 1.1 changes, in a copy of the patched
+sources and runs the quick runner on it. A mutant is caught when a run
+fails, and one that does not apply exactly once or does not build fails the
+check.
+
 Known gaps
 ----------
 
