@@ -237,6 +237,15 @@ note below the table gives how those are read.
      - 10 edges
      - 0
      - 1,745 um2, 87.2% with partitions
+   * - 022, release 1.1 ECO on the final database of ``83ed528``
+     - partition, 43 cells added, 2 removed
+     - final
+     - 17.9 ps (sign-off 23.9 ps, flat 12.9 ps)
+     - 0
+     - 10.0 ps (sign-off 8.8 ps, flat 10.1 ps)
+     - incremental, none
+     - 0
+     - 11,360 um2, 62.1%
    * - commit ``e4af5f4``, routed
      - partition, 68,205 cells
      - final

@@ -10,6 +10,40 @@ copies of one hardened partition, `pdm_partition`, in a single row.
 
 ![Routed top level, metals M2 to M5: six partitions in a row between the west and east end regions, each with its two SRAMs at the south edge](doc/images/pdm_top.png)
 
+## Release 1.1
+
+Release 1.1 adds `TRK_STEP.HOLD`, which holds a partition's polarization
+estimate: while it is set the Stokes tracker takes no update and, at a block
+boundary that no update has reached, the matrix unit keeps its matrix, so the
+rotation stays fixed (`doc/interface.rst`, "Tracker hold"). It is a
+functional ECO on the routed partition of release 1.0, and the top keeps its
+layout and takes the new partition's GDS and views. Release 1.0 stays as it
+is and is signed off beside it. The change stands in `eco/` as patches to a
+copy of the frozen sources, and `doc/eco.rst` describes how the ECO is built
+and checked; `runs/022-tracker-hold-eco.rst` is its record.
+
+The figures of (E) come from the whole sign-off runs of both release 1.1
+configurations, with `--record`, on the ECO built on release 1.0's layout
+(commits up to `1d299d9`): SIGNOFF PASS for `pdm_partition_eco` (29
+checks, `frozen` and `goals` included) and for `pdm_top_eco` (30 checks with
+`levels` and `goals`, the level check and power rerun once the partition's
+own run was named as its report). The scan shift simulation through the ECO's
+partition, the four-state check of the patched RTL, flat timing and the IR
+sum passed on the same build.
+
+| figure | release 1.0 | release 1.1 (E) |
+|---|---|---|
+| partition cells added, removed, moved, resized | | 43, 2, 0, 0 (bounds 86, 5, 0, 0) |
+| partition nets routed again | | 79 (bound 110) |
+| top cells added, removed, resized; top DEF | | 0, 0, 0; release 1.0's, byte for byte |
+| partition setup at SS, func and shift (sign-off) | +23.9 ps, +148.1 ps | +23.9 ps, +140.8 ps |
+| partition hold at FF (sign-off) | +8.8 ps | +8.8 ps |
+| flat timing of both levels, setup and hold | +13.5 ps, +10.1 ps | +12.9 ps, +10.1 ps |
+| partition placed cells, SLVT share, off-list | 73,981, 14.2%, 0 | 74,022, 14.2%, 0 |
+| longest scan chain in a partition | 1,016 flops | 1,018 flops |
+| mutants of the partition, all and control | 29 of 30, 17 of 20 | 29 of 30, 16 of 20 |
+| mutants of the changed lines (`make eco-mutants`) | | 12 of 12, 11 of them by run `hold` (commit `9720c64`) |
+
 ## Release 1.0.1
 
 Release 1.0.1 is commit `c32a78a`. It keeps the layout of release 1.0
@@ -141,13 +175,30 @@ Closed:
   (`doc/integration.rst`, `runs/021-handoff-views.rst`);
 - the locked files now hold release 1.0's RTL, testbench, reference model,
   design files and bench vectors as the frozen design, copied unchanged;
-  `signoff lock` passes.
+  `signoff lock` passes;
+- release 1.1, `TRK_STEP.HOLD`: specified in the interface and the reference
+  model, patched into a copy of the frozen sources (`eco/`), made as an ECO
+  on release 1.0's routed partition (43 cells added, 2 removed, none moved),
+  the top's layout unchanged, with sign-off configurations of its own for
+  both levels, frozen tables against release 1.0, goals derived from the
+  change, the new run `hold`, mutants of every changed line, and its record
+  (`doc/eco.rst`, `runs/022-tracker-hold-eco.rst`).
 
 Open:
 
-- release 1.1, a functional ECO on the routed design of release 1.0 that
-  adds a hold bit for the Stokes tracker to `TRK_STEP`, is not started;
-
+- release 1.1: the top's `[frozen]` table starts from release 1.0's final
+  netlist and keeps netlist, clock tree and ports, because the sign-off
+  command refuses a start layout equal to the final one; placement and
+  wiring rest on `make eco-top-unchanged`, which compares the DEFs byte for
+  byte, and the top has no `cells_moved` or `nets_rerouted` figure;
+- release 1.1: the copied cones repeat the address decode of the register
+  slice (about twenty cells), both new flops went into chain 0 (1,018 flops
+  against 1,015 to 1,016), and the sign-off command's twelve-run limit joins
+  `regs` and `test_mode` in one run of the release 1.1 bench;
+- release 1.1: run `hold` rests on its seed, whose properties the generator
+  checks, and a release of `HOLD` always has block boundaries whose read
+  falls while the write lands, where the generator requires the kept and a
+  new matrix to be equal;
 - the sign-off command's DRC deck ran on the windows that it draws: 44 of
   the partition's 216 and 285 of the top's 1,425;
 - figures that rest on the SRAM (`fakeram7_128x64`) are estimates, because
@@ -192,7 +243,12 @@ cell-list report and synthesis; each level's early sign-off checks start
 once it is placed, and its routed groups (routing, grid, macros and timing)
 and the equivalence proof of its final netlist start once its final stage is
 written. The layout flow, the floorplan and scan check, the scan shift
-simulation and the hand-off checks' own cases run beside them. Every part
+simulation and the hand-off checks' own cases run beside them. CI also
+builds release 1.1: it applies the patches, runs the source checks of both
+ECO configurations, the unit tests, model checks, testbench and four-state
+check of the patched copy, builds the ECO on the layout that it has just
+made, and runs both frozen checks, the top's DEF comparison and the scan
+shift simulation through the new partition. Every part
 runs at a fixed thread count (the `CI_*` variables of the Makefile), and
 synthesis and layout keep those of `make signoff`, so that CI builds the
 layout whose figures the record holds. A failure in any part fails CI once
@@ -216,9 +272,15 @@ its inputs changes.
 | `make signoff-function signoff-early` | sign-off command, source and early checks |
 | `make eq-final` | equivalence of both final netlists against the RTL |
 | `make scan-sim xprop-sim flat-timing level-report ir-sum` | the project's own checks |
-| `make signoff` | both whole sign-off runs and the project's own checks; `SIGNOFF_FLAGS=--record` or `--release` |
+| `make signoff` | the whole sign-off runs of both levels of releases 1.0 and 1.1, side by side, and the project's own checks; `SIGNOFF_FLAGS=--record` or `--release` |
 | `make handoff` | the hand-off views of both levels in `build/handoff/`, after `make signoff` |
 | `make handoff-index-study` | the partition's view with `part_index` held at one copy's tie, read against the delivered view |
+| `make eco-src` | release 1.1: the patches of `eco/` applied to a copy of the sources in `build/eco/src`, with the `hold` vectors |
+| `make eco-unit eco-model-test eco-bench` | release 1.1: unit tests, model checks and testbench on the patched copy |
+| `make eco-layout` | release 1.1: the partition's ECO on release 1.0's final database, its GDS and views, and the top's GDS, in `build/eco/pnr/LEVEL/` |
+| `make eco-mutants` | release 1.1: mutants of every changed line against the testbench |
+| `make scan-sim-eco xprop-sim-eco flat-timing-eco ir-sum-eco eco-top-unchanged` | release 1.1: the project's own checks |
+| `make handoff-eco` | the hand-off views of release 1.1 in `build/handoff-1.1/`, after `make signoff` |
 
 The project needs the machine's sign-off command `signoff`, and the synthesis,
 layout, simulation and equivalence tools named in [tools/README.rst](tools/README.rst),
@@ -235,4 +297,5 @@ OpenROAD-flow-scripts under `$FLOW_HOME` are used as installed.
 | [doc/integration.rst](doc/integration.rst) | for the chip's integration: outlines, pins, budgets, clocks, supply, scan and the hand-off views |
 | [doc/design_review.rst](doc/design_review.rst) | review findings, their fixes and the tests that cover them |
 | [doc/verification.rst](doc/verification.rst) | the testbench runs and what each checks |
+| [doc/eco.rst](doc/eco.rst) | release 1.1: the change, its patches, the layout ECO and its checks |
 | [runs/table.rst](runs/table.rst) | the layout runs and the records of those that decided something |
