@@ -65,14 +65,18 @@ signoff-routed: layout
 # checks. Every part runs even when an earlier one fails, so that one run lists
 # every miss; the target fails at the end. SIGNOFF_FLAGS takes --release or --record.
 #
-# Release 1.0 and the ECO of release 1.1 run side by side, each on half the
-# cores; release 1.1 starts once both layouts stand.
+# Release 1.0 and the ECO of release 1.1 run one after the other once both
+# layouts stand. A whole sign-off run at this size takes most of the
+# machine's 47 GB (the machine's notes give 36 GB at 90,000 cells), and the
+# two side by side, with another build beside them, ran out of memory once.
+# SIGNOFF_RELEASE_JOBS = 2 runs them side by side on a larger machine.
 SIGNOFF_FLAGS ?=
-SIGNOFF_RELEASE_CORES ?= 7
+SIGNOFF_RELEASE_JOBS ?= 1
+SIGNOFF_RELEASE_CORES ?= 8
 .PHONY: signoff signoff-1.0 signoff-1.1
 signoff: layout eco-layout
-	@$(MAKE) --no-print-directory -j 2 signoff-1.0 signoff-1.1 SIGNOFF_CORES=$(SIGNOFF_RELEASE_CORES) \
-	  FLAT_THREADS=$(SIGNOFF_RELEASE_CORES) SIM_THREADS=2
+	@$(MAKE) --no-print-directory -j $(SIGNOFF_RELEASE_JOBS) signoff-1.0 signoff-1.1 \
+	  SIGNOFF_CORES=$(SIGNOFF_RELEASE_CORES) FLAT_THREADS=$(SIGNOFF_RELEASE_CORES)
 	@echo "signoff: every part of both releases passed"
 
 signoff_run = failed=""; \

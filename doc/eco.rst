@@ -119,6 +119,8 @@ the same shared settings as release 1.0 (``signoff/LEVEL.common.toml``).
 * ``make scan-sim-eco``, ``xprop-sim-eco``, ``flat-timing-eco`` and
   ``ir-sum-eco`` run the project's own checks on release 1.1.
 
-``make signoff`` runs release 1.0 and release 1.1 side by side, each on
-half the cores, and ``make handoff-eco`` writes the hand-off views of
+``make signoff`` builds both layouts and then runs release 1.0's checks
+and release 1.1's one after the other, each on 8 cores, since two whole
+sign-off runs side by side do not fit the machine's memory
+(``SIGNOFF_RELEASE_JOBS`` sets it), and ``make handoff-eco`` writes the hand-off views of
 release 1.1 into ``build/handoff-1.1``, beside those of release 1.0.

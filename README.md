@@ -272,7 +272,7 @@ its inputs changes.
 | `make signoff-function signoff-early` | sign-off command, source and early checks |
 | `make eq-final` | equivalence of both final netlists against the RTL |
 | `make scan-sim xprop-sim flat-timing level-report ir-sum` | the project's own checks |
-| `make signoff` | the whole sign-off runs of both levels of releases 1.0 and 1.1, side by side, and the project's own checks; `SIGNOFF_FLAGS=--record` or `--release` |
+| `make signoff` | the whole sign-off runs of both levels of releases 1.0 and 1.1, one after the other, and the project's own checks; `SIGNOFF_FLAGS=--record` or `--release` |
 | `make handoff` | the hand-off views of both levels in `build/handoff/`, after `make signoff` |
 | `make handoff-index-study` | the partition's view with `part_index` held at one copy's tie, read against the delivered view |
 | `make eco-src` | release 1.1: the patches of `eco/` applied to a copy of the sources in `build/eco/src`, with the `hold` vectors |
