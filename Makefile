@@ -175,8 +175,16 @@ handoff_partition_lib = PNR_PARTITION_LIB=$(HANDOFF_DIR)/pdm_partition/pdm_parti
 handoff_partition_lef_pdm_partition :=
 handoff_partition_lef_pdm_top := PNR_PARTITION_LEF=$(PNR_PART)/pdm_partition.lef
 
-.PHONY: handoff handoff-self-test
-handoff: $(HANDOFF_GOALS)
+# make handoff writes the views of both releases: release 1.0's into
+# build/handoff and release 1.1's into build/handoff-1.1 (handoff-eco below).
+# handoff-views writes one release's views from PNR_DIR into HANDOFF_DIR.
+.PHONY: handoff handoff-1.0 handoff-views handoff-self-test
+handoff: handoff-1.0 handoff-eco
+
+handoff-1.0: $(HANDOFF_GOALS)
+	@$(MAKE) --no-print-directory handoff-views HANDOFF_GOALS=
+
+handoff-views: $(HANDOFF_GOALS)
 	rm -rf $(HANDOFF_DIR) $(HANDOFF_WORK)
 	@set -e; $(foreach level,pdm_partition pdm_top,\
 	  out=$(HANDOFF_DIR)/$(level); src=$(PNR_DIR)/$(level); mkdir -p $$out $(HANDOFF_WORK)/$(level); \
@@ -274,7 +282,7 @@ HANDOFF_ECO_DIR ?= build/handoff-1.1
 handoff-eco: eco-layout abstract-top
 	@set -e; for file in final.def final.odb final.v final.spef pdm_top.lef; do \
 	  cp $(PNR_TOP)/$$file $(ECO_TOP)/$$file; done
-	$(MAKE) --no-print-directory handoff PNR_DIR=$(ECO_PNR) HANDOFF_GOALS= HANDOFF_DIR=$(HANDOFF_ECO_DIR) \
+	$(MAKE) --no-print-directory handoff-views PNR_DIR=$(ECO_PNR) HANDOFF_GOALS= HANDOFF_DIR=$(HANDOFF_ECO_DIR) \
 	  HANDOFF_WORK=$(HANDOFF_ECO_DIR).work HANDOFF_SIGNOFF_pdm_partition=build/signoff/pdm_partition_eco \
 	  HANDOFF_SIGNOFF_pdm_top=build/signoff/pdm_top_eco
 

@@ -122,5 +122,7 @@ the same shared settings as release 1.0 (``signoff/LEVEL.common.toml``).
 ``make signoff`` builds both layouts and then runs release 1.0's checks
 and release 1.1's one after the other, each on 8 cores, since two whole
 sign-off runs side by side do not fit the machine's memory
-(``SIGNOFF_RELEASE_JOBS`` sets it), and ``make handoff-eco`` writes the hand-off views of
-release 1.1 into ``build/handoff-1.1``, beside those of release 1.0.
+(``SIGNOFF_RELEASE_JOBS`` sets it), and ``make handoff`` writes the
+hand-off views of release 1.1 into ``build/handoff-1.1``, beside those of
+release 1.0 in ``build/handoff`` (``make handoff-eco`` writes release 1.1's
+alone).

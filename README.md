@@ -273,14 +273,14 @@ its inputs changes.
 | `make eq-final` | equivalence of both final netlists against the RTL |
 | `make scan-sim xprop-sim flat-timing level-report ir-sum` | the project's own checks |
 | `make signoff` | the whole sign-off runs of both levels of releases 1.0 and 1.1, one after the other, and the project's own checks; `SIGNOFF_FLAGS=--record` or `--release` |
-| `make handoff` | the hand-off views of both levels in `build/handoff/`, after `make signoff` |
+| `make handoff` | the hand-off views of both levels of release 1.0 in `build/handoff/` and of release 1.1 in `build/handoff-1.1/`, after `make signoff` |
 | `make handoff-index-study` | the partition's view with `part_index` held at one copy's tie, read against the delivered view |
 | `make eco-src` | release 1.1: the patches of `eco/` applied to a copy of the sources in `build/eco/src`, with the `hold` vectors |
 | `make eco-unit eco-model-test eco-bench` | release 1.1: unit tests, model checks and testbench on the patched copy |
 | `make eco-layout` | release 1.1: the partition's ECO on release 1.0's final database, its GDS and views, and the top's GDS, in `build/eco/pnr/LEVEL/` |
 | `make eco-mutants` | release 1.1: mutants of every changed line against the testbench |
 | `make scan-sim-eco xprop-sim-eco flat-timing-eco ir-sum-eco eco-top-unchanged` | release 1.1: the project's own checks |
-| `make handoff-eco` | the hand-off views of release 1.1 in `build/handoff-1.1/`, after `make signoff` |
+| `make handoff-eco` | the hand-off views of release 1.1 alone, in `build/handoff-1.1/` |
 
 The project needs the machine's sign-off command `signoff`, and the synthesis,
 layout, simulation and equivalence tools named in [tools/README.rst](tools/README.rst),
