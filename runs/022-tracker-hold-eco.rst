@@ -155,11 +155,56 @@ sources of commit ``9720c64``:
 A thirteenth mutant, the reset value of ``moved``, is not in the list: the
 first block start writes ``moved`` before any snapshot can read it.
 
+Release run
+-----------
+
+``make signoff SIGNOFF_FLAGS=--release`` ran from a clean clone of commit
+``d7a3471``, with an empty build folder and an empty HOME, alone on the
+machine (R11). It built release 1.0's layout from the RTL and the ECO on it,
+then ran release 1.0's checks and release 1.1's one after the other on 8
+cores each. The final DEFs have the hashes of (E): ``52b47aea789d243f...``,
+``50b1ba5c87a74c53...`` and, for the ECO's partition,
+``375d5c574f8f99a2...``.
+
+.. code-block:: text
+
+   SIGNOFF PASS pdm_partition: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS pdm_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   signoff: every part of release 1.0 passed
+   SIGNOFF PASS pdm_partition_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS pdm_top_eco: 31 passed; not applicable: antenna, rebuilt, faults
+   PASS top layout: build/eco/pnr/pdm_top/final.def is release 1.0's, 50b1ba5c87a74c53
+   scan: 16 chains of 6207 flops at most, 99107 flops
+   flat: setup WNS 12.9 ps, TNS 0.0 ps, 0 failing endpoints
+   flat: hold WNS 10.1 ps, TNS 0.0 ps, 0 failing endpoints
+   PASS VDD: 1.47% of the supply, 0.579% in the partition and 0.8914% at the top (at most 3%)
+   PASS VSS: 1.317% of the supply, 0.4791% in the partition and 0.8377% at the top (at most 3%)
+   mutants: 12 of 12 caught, 0 errors, bar 87%
+   signoff: every part of release 1.1 passed
+   signoff: every part of both releases passed
+   rc=0 wall=18321 s
+
+Each figure that ``runs/signoff.csv`` holds for the four configurations
+came out within rounding of its record (cell area 11,359.7154 against
+11,359.7 um2, for example). The partition's mutants with the present run
+``hold`` are 29 of 30 and 17 of 20 for control, as in release 1.0; the 16
+of 20 of (E) came from its first version.
+
+In the same clone, ``make handoff-1.0`` (727 s, started while release 1.1's
+top run was under way, on its final files) and then ``make handoff-eco``
+(691 s) wrote ``build/handoff`` and ``build/handoff-1.1``: in each, the SPEF
+equals the sign-off runs' extraction at SS, TT and FF (the ECO's against
+the ECO configurations' runs), the views of ``func`` and ``shift`` pass
+their check, and the 12 constraint files, both abstracts and the manifest of
+41 files pass. ``make handoff`` is these two parts; it was not run again as
+one command. CI on a clean clone of commit ``97a2c88`` (the same sources
+but for the hand-off targets) passed in 45 minutes.
+
 What failed or went unchecked
 -----------------------------
 
-* The whole sign-off runs (E) ran the first version of run ``hold``. The
-  release run of both releases from a clean clone runs the present one.
+* The whole sign-off runs (E) ran the first version of run ``hold``; the
+  release run (R11) ran the present one.
 * The top's ``[frozen]`` table cannot compare placement and wiring, because
   the sign-off command refuses a start layout equal to the final one; ``make
   eco-top-unchanged`` compares the DEFs byte for byte instead. Its first

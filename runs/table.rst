@@ -237,7 +237,7 @@ note below the table gives how those are read.
      - 10 edges
      - 0
      - 1,745 um2, 87.2% with partitions
-   * - 022, release 1.1 ECO on the final database of ``83ed528``
+   * - 022, release 1.1 ECO on the final database of ``83ed528`` (E; rebuilt the same from a clean clone of ``d7a3471``, R11)
      - partition, 43 cells added, 2 removed
      - final
      - 17.9 ps (sign-off 23.9 ps, flat 12.9 ps)

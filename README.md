@@ -22,16 +22,33 @@ is and is signed off beside it. The change stands in `eco/` as patches to a
 copy of the frozen sources, and `doc/eco.rst` describes how the ECO is built
 and checked; `runs/022-tracker-hold-eco.rst` is its record.
 
-The figures of (E) come from the whole sign-off runs of both release 1.1
-configurations, with `--record`, on the ECO built on release 1.0's layout
-(commits up to `1d299d9`): SIGNOFF PASS for `pdm_partition_eco` (29
-checks, `frozen` and `goals` included) and for `pdm_top_eco` (30 checks with
-`levels` and `goals`, the level check and power rerun once the partition's
-own run was named as its report). The scan shift simulation through the ECO's
-partition, the four-state check of the patched RTL, flat timing and the IR
-sum passed on the same build.
+Release 1.1 is signed off at commit `d7a3471`. `make signoff
+SIGNOFF_FLAGS=--release` from a clean clone of that commit, with an empty
+build folder and an empty HOME (R11), built both releases' layouts and ran
+release 1.0's checks and then release 1.1's: every part of both passed, in
+5 hours 5 minutes (18,321 s). The final DEFs have the hashes of the earlier builds (SHA-256
+`52b47aea789d243f...` for release 1.0's partition, `50b1ba5c87a74c53...`
+for the top, `375d5c574f8f99a2...` for the ECO's partition), and every
+figure that the record holds lies within rounding of `runs/signoff.csv`.
+`make handoff`'s two parts then ran in the same clone (H11): `make
+handoff-1.0` (727 s, started while release 1.1's top run was under way) and
+`make handoff-eco` (691 s, after the release run), each passing every check
+of its own.
 
-| figure | release 1.0 | release 1.1 (E) |
+| level | release 1.0 (R11) | release 1.1 (R11) |
+|---|---|---|
+| `pdm_partition` | SIGNOFF PASS, 29 checks, `lock` and `record` included | `pdm_partition_eco`: SIGNOFF PASS, 30 checks, `lock`, `record`, `frozen` and `goals` included |
+| `pdm_top` | SIGNOFF PASS, 30 checks, `lock`, `record`, `levels` and `goals` included | `pdm_top_eco`: SIGNOFF PASS, 31 checks, `lock`, `record`, `frozen`, `levels` and `goals` included |
+| project checks | scan shift, four-state, flat timing, level reports, IR sum: all pass | top DEF unchanged, scan shift through the ECO's partition, four-state, flat timing, IR sum, mutants of the changed lines: all pass; the mutants 12 of 12 |
+| `make handoff` (H11) | `build/handoff`: SPEF equal to sign-off's at SS, TT and FF; views of `func` and `shift` pass their check; 12 constraint files, both abstracts and the manifest of 41 files pass | `build/handoff-1.1`: the same checks pass against the ECO configurations' runs |
+
+The figures of (E) came from the whole sign-off runs of both release 1.1
+configurations, with `--record`, on the same ECO built in a working folder
+(commits up to `1d299d9`), with the first version of run `hold`; (R11)
+repeated each of them, and its mutants of the partition are those of the
+present run `hold`.
+
+| figure | release 1.0 | release 1.1 (E, R11) |
 |---|---|---|
 | partition cells added, removed, moved, resized | | 43, 2, 0, 0 (bounds 86, 5, 0, 0) |
 | partition nets routed again | | 79 (bound 110) |
@@ -41,7 +58,7 @@ sum passed on the same build.
 | flat timing of both levels, setup and hold | +13.5 ps, +10.1 ps | +12.9 ps, +10.1 ps |
 | partition placed cells, SLVT share, off-list | 73,981, 14.2%, 0 | 74,022, 14.2%, 0 |
 | longest scan chain in a partition | 1,016 flops | 1,018 flops |
-| mutants of the partition, all and control | 29 of 30, 17 of 20 | 29 of 30, 16 of 20 |
+| mutants of the partition, all and control | 29 of 30, 17 of 20 | 29 of 30, 16 of 20 (E); 29 of 30, 17 of 20 (R11) |
 | mutants of the changed lines (`make eco-mutants`) | | 12 of 12, 11 of them by run `hold` (commit `9720c64`) |
 
 ## Release 1.0.1
@@ -182,10 +199,19 @@ Closed:
   the top's layout unchanged, with sign-off configurations of its own for
   both levels, frozen tables against release 1.0, goals derived from the
   change, the new run `hold`, mutants of every changed line, and its record
-  (`doc/eco.rst`, `runs/022-tracker-hold-eco.rst`).
+  (`doc/eco.rst`, `runs/022-tracker-hold-eco.rst`); signed off with the
+  release bars at both levels in both configurations, release 1.0 and the
+  ECO, by one `make signoff` from a clean clone of commit `d7a3471` (R11),
+  with the hand-off views of release 1.1 in `build/handoff-1.1` beside those
+  of release 1.0 (H11).
 
 Open:
 
+- release 1.1: `make handoff` ran as its two parts in (H11), `handoff-1.0`
+  beside the end of the release run and `handoff-eco` after it, and not
+  again as one command; `handoff-eco` prints make's warnings that the
+  ECO's layout targets override the flow's, since it points the flow's
+  folder at the ECO's;
 - release 1.1: the top's `[frozen]` table starts from release 1.0's final
   netlist and keeps netlist, clock tree and ports, because the sign-off
   command refuses a start layout equal to the final one; placement and
@@ -253,9 +279,10 @@ runs at a fixed thread count (the `CI_*` variables of the Makefile), and
 synthesis and layout keep those of `make signoff`, so that CI builds the
 layout whose figures the record holds. A failure in any part fails CI once
 the other parts have ended, and the end of the log names the failed parts
-and checks. On a clean clone of commit `c32a78a` (release 1.0.1) with an empty HOME, CI
-passed in 34 minutes, measured while the release run (R1) shared the
-machine with 8 cores.
+and checks. On a clean clone of commit `97a2c88` (release 1.1's sources)
+with an empty HOME, CI passed in 45 minutes alone on the machine (25 GB of
+memory at the peak of 30-second samples); on commit `c32a78a` (release 1.0.1), without the
+parts of release 1.1, it had passed in 34 minutes.
 
 For your own builds, make `build/` a link to a folder of your choice (for
 example under /var/cache); every stage then reruns only when the content of
