@@ -20,21 +20,30 @@ PNR_CELLS_GOAL ?= cells
 
 PNR_PART := $(PNR_DIR)/pdm_partition
 PNR_TOP := $(PNR_DIR)/pdm_top
-PNR_LIBRARY := $(sort $(wildcard flow/lib/*.tcl)) rtl/pdm_pkg.sv tools/pnr_hooks.tcl
+PNR_LIBRARY := $(sort $(wildcard flow/lib/*.tcl)) rtl/pdm_pkg.sv tools/pnr_hooks.tcl \
+  tools/pnr_hooks_extraction.tcl scripts/extract_corners.tcl
+
+# A release's own settings, read after each level's setup.tcl; empty for
+# releases 1.0 and 1.1
+PNR_SETTINGS_pdm_partition ?=
+PNR_SETTINGS_pdm_top ?=
 
 # Hooks that hold the layout tool's own commands, read by every session
 export PNR_HOOKS := $(abspath tools/pnr_hooks.tcl)
+export PNR_EXTRACTION_HOOKS := $(abspath tools/pnr_hooks_extraction.tcl)
 
 # Inputs of each stage, by content. A stage's digest stands for all that
 # comes before it, so one edit redoes that stage and the ones after.
 PNR_IN_pdm_partition/floorplan = $(PNR_NETLIST_pdm_partition) $(PNR_SDC_pdm_partition) \
   $(PNR_CELLS)/dont_use.txt $(PNR_LIBRARY) \
-  flow/pdm_partition/setup.tcl flow/pdm_partition/floorplan.tcl flow/pdm_partition/pdn.tcl
+  flow/pdm_partition/setup.tcl flow/pdm_partition/floorplan.tcl flow/pdm_partition/pdn.tcl \
+  $(PNR_SETTINGS_pdm_partition)
 PNR_IN_pdm_partition/place = $(PNR_PART)/floorplan.digest flow/pdm_partition/place.tcl
 PNR_IN_pdm_partition/abstract = $(PNR_PART)/$(PNR_ABSTRACT_STAGE).digest flow/pdm_partition/abstract.tcl
 PNR_IN_pdm_top/floorplan = $(PNR_NETLIST_pdm_top) $(PNR_SDC_pdm_top) \
   $(PNR_CELLS)/dont_use.txt $(PNR_LIBRARY) $(PNR_PART)/abstract.digest \
-  flow/pdm_top/setup.tcl flow/pdm_top/floorplan.tcl flow/pdm_top/pdn.tcl
+  flow/pdm_top/setup.tcl flow/pdm_top/floorplan.tcl flow/pdm_top/pdn.tcl \
+  $(PNR_SETTINGS_pdm_top)
 PNR_IN_pdm_top/place = $(PNR_TOP)/floorplan.digest flow/pdm_top/place.tcl
 
 .PHONY: pnr-force
@@ -56,10 +65,12 @@ $(PNR_TOP)/floorplan.digest: | $(PNR_PART)/pdm_partition.lef
 $(PNR_TOP)/place.digest: | $(PNR_TOP)/floorplan.odb
 
 pnr_env_pdm_partition = FLOW_HOME=$(FLOW_HOME) PNR_BLOCK=pdm_partition PNR_OUT=$(PNR_PART) \
-  PNR_NETLIST=$(PNR_NETLIST_pdm_partition) PNR_SDC=$(PNR_SDC_pdm_partition) PNR_CELLS=$(PNR_CELLS)
+  PNR_NETLIST=$(PNR_NETLIST_pdm_partition) PNR_SDC=$(PNR_SDC_pdm_partition) PNR_CELLS=$(PNR_CELLS) \
+  PNR_SETTINGS=$(PNR_SETTINGS_pdm_partition)
 pnr_env_pdm_top = FLOW_HOME=$(FLOW_HOME) PNR_BLOCK=pdm_top PNR_OUT=$(PNR_TOP) \
   PNR_NETLIST=$(PNR_NETLIST_pdm_top) PNR_SDC=$(PNR_SDC_pdm_top) PNR_CELLS=$(PNR_CELLS) \
-  PNR_PARTITION_LEF=$(PNR_PART)/pdm_partition.lef PNR_PARTITION_LIB=$(PNR_PART)/pdm_partition_CORNER.lib
+  PNR_PARTITION_LEF=$(PNR_PART)/pdm_partition.lef PNR_PARTITION_LIB=$(PNR_PART)/pdm_partition_CORNER.lib \
+  PNR_SETTINGS=$(PNR_SETTINGS_pdm_top)
 
 # Run one stage script of one level: $(call pnr_stage,LEVEL,STAGE)
 define pnr_stage
