@@ -36,11 +36,23 @@ if {![info exists ::timing_view] || !$::timing_view} {
 # through-bus, matrix, chains, reset and scan ports
 set data_inputs [get_ports {bus_west_in_* mtx_west_in* mtx_east_in* cfg_west_in_* rsp_east_in_* core_rst_n scan_in*}]
 set data_outputs [get_ports {bus_east_out_* mtx_west_out* mtx_east_out* cfg_east_out_* rsp_west_out_* scan_out*}]
+# The hold budget of a channel is split between its two ends from release 1.2:
+# an input may change CHANNEL_INPUT_HOLD_PS after the mean clock arrival, and
+# an output must hold for CHANNEL_OUTPUT_HOLD_PS. Releases 1.0 and 1.1 leave
+# both unset, which is 0.
+set input_hold 0
+set output_hold 0
+if {[info exists ::env(CHANNEL_INPUT_HOLD_PS)]} {
+    set input_hold $::env(CHANNEL_INPUT_HOLD_PS)
+}
+if {[info exists ::env(CHANNEL_OUTPUT_HOLD_PS)]} {
+    set output_hold $::env(CHANNEL_OUTPUT_HOLD_PS)
+}
 set core_reference [at_mean_arrival core_clk]
 set_input_delay {*}$core_reference -max 385 $data_inputs
-set_input_delay {*}$core_reference -min 0 $data_inputs
+set_input_delay {*}$core_reference -min $input_hold $data_inputs
 set_output_delay {*}$core_reference -max 385 $data_outputs
-set_output_delay {*}$core_reference -min 0 $data_outputs
+set_output_delay {*}$core_reference -min [expr {-$output_hold}] $data_outputs
 
 # part_index is tied at the top and differs per copy, so it cannot take case analysis.
 # It is bounded as a static input to one core_clk period from the pin.

@@ -95,7 +95,8 @@ analysis, drivers and loads, and gives each delay the clock and reference pin
 of ``at_mean_arrival``. Before the clock tree is built this is the clock
 alone. After it, the flow must read the SDC again, with
 ``clock_tree_built`` set to 1, before it repairs timing. Every ``-min`` delay
-is 0.
+is 0, except on the partition's ports from release 1.2 (see `Hold
+budgets`_).
 
 .. list-table:: Top-level budgets
    :header-rows: 1
@@ -215,10 +216,70 @@ buffer need. Two partitions and a channel then add up exactly.
    * - sum
      - 714
 
-Hold works the same way with every ``-min`` at 0. The output path keeps at
-least the 8 ps hold uncertainty and the input path covers the flip-flop's
-hold time and 8 ps, so the channel's own delay at FF covers the difference of
-the neighbours' mean arrivals.
+Hold works the same way. Releases 1.0 and 1.1 set every ``-min`` to 0, so
+the input path alone covers the capturing flip-flop's hold time, and the
+channel's own delay at FF covers the difference of the neighbours' mean
+arrivals.
+
+Hold budgets
+~~~~~~~~~~~~
+
+From release 1.2 the hold budget of each channel is split between its two
+ends. Every partition input has ``-min`` 15 ps and every partition output
+``-min`` -30 ps, in both modes. An input path therefore only has to cover the
+capturing flip-flop's hold time for data that changes 15 ps after its
+partition's mean clock arrival, and an output must hold its old value for
+30 ps after its own partition's mean arrival. The split applies to every
+port that the budget tables above list with an input or output budget. The
+SDC files read the two values from the environment variables
+``CHANNEL_INPUT_HOLD_PS`` and ``CHANNEL_OUTPUT_HOLD_PS``, which the release's
+flow settings, sign-off modes and make targets set. Without them both are 0,
+as in releases 1.0 and 1.1.
+
+A channel between two partitions is a plain wire of the top, with no buffer
+and no rows beside it, so the top cannot repair it. Across a channel the
+flat hold slack is the sum of the two partitions' own slacks, plus the
+launching side's 8 ps hold uncertainty, plus the output budget less the
+input budget, less the skew between the launching partition's early clock
+arrival and the capturing partition's late one. Only one of the two 8 ps
+uncertainties is spare, because the capturing side's stands for a real
+effect.
+
+.. list-table:: Channel hold at FF with both partitions exactly at their budgets
+   :header-rows: 1
+
+   * - part
+     - ps
+     - basis
+   * - output budget less input budget
+     - +15.0
+     - 30 ps against 15 ps
+   * - launching side's hold uncertainty
+     - +8.0
+     - checked in the launching partition, not needed across the wire
+   * - skew of the neighbours' clock arrivals, at most
+     - -11.3
+     - release 1.1, ``u_part_4`` ``scan_out[14]`` into ``u_part_5``
+       ``scan_in[14]``, early launch against late capture, derates included
+   * - slack, at least
+     - +11.7
+     -
+
+With 15 ps at both ends the same sum would be -3.3 ps, which is why the
+output side takes the larger share. Release 1.1's outputs already hold for
+48.4 ps or more, so the output budget costs no buffers. Ports that the top's
+own registers drive or read (``core_rst_n``, ``scan_en``, the end regions'
+paths into partition 0 and out of partition 5) are not channels: the top
+repairs them in its end regions and north margin against the partition's
+timing views, whose hold arcs now ask for up to 15 ps more. Flat timing of
+both levels at FF in both modes must show every channel with positive hold
+slack, because the skew above is measured on one layout and the top's tree
+can change it.
+
+Without the split, the run record "Partition utilization after the tree and
+repairs" found that about 800 of the partition's hold buffers padded input
+paths for data that could not change before the neighbour's clock had
+passed.
 
 Static inputs
 ~~~~~~~~~~~~~

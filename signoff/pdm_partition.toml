@@ -1,6 +1,6 @@
 # Partition sign-off, release 1.0
 
-include = ["signoff/pdm_partition.limits.toml", "signoff/pdm_partition.common.toml"]
+include = ["signoff/pdm_partition.limits.toml", "signoff/pdm_partition.ports.toml", "signoff/pdm_partition.common.toml"]
 design = "designs/pdm_partition.json"
 
 [files]

@@ -1,6 +1,6 @@
 # Partition sign-off, release 1.1: the tracker hold ECO on release 1.0's routed database
 
-include = ["signoff/pdm_partition.limits.toml", "signoff/pdm_partition.common.toml"]
+include = ["signoff/pdm_partition.limits.toml", "signoff/pdm_partition.ports.toml", "signoff/pdm_partition.common.toml"]
 design = "build/eco/src/designs/pdm_partition.json"
 
 [files]
