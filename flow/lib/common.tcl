@@ -43,6 +43,14 @@ proc package_constant {name} {
   return [dict get $values $name]
 }
 
+# Read a release's own settings, which follow the level's
+proc read_release_settings {} {
+  if {[info exists ::env(PNR_SETTINGS)] && $::env(PNR_SETTINGS) ne ""} {
+    uplevel #0 [list source [need_file $::env(PNR_SETTINGS)]]
+    puts "flow: release settings from $::env(PNR_SETTINGS)"
+  }
+}
+
 # Technology and cells
 
 proc read_technology {} {

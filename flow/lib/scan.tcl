@@ -485,3 +485,458 @@ proc stitch_top {chains in_port out_port partitions near_clock synchronizer_patt
   remove_dead_cells
   puts "scan: $chains chains through [llength $partitions] partitions, [llength $west] west and [llength $east] east units, $latches lockup latches"
 }
+
+# Restitching by clock leaf
+
+proc is_repeater {inst} {
+  return [regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName]]
+}
+
+proc is_bit_of {name port} {
+  return [string equal -length [string length "$port\["] $name "$port\["]
+}
+
+# The one chain element that a net feeds through buffers and inverters: a
+# flop's SI, a latch's D, a block's scan input or a scan output port
+proc next_scan_element {start in_port out_port} {
+  set found {}
+  set seen [dict create]
+  set nets [list $start]
+  while {[llength $nets] > 0} {
+    set net [lindex $nets end]
+    set nets [lrange $nets 0 end-1]
+    if {[dict exists $seen $net]} {
+      continue
+    }
+    dict set seen $net 1
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "OUTPUT" && [is_bit_of [$bterm getName] $out_port]} {
+        lappend found [$bterm getName]
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set pin [[$iterm getMTerm] getName]
+      if {[is_repeater $inst] && $pin eq "A"} {
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} {
+          lappend nets $output
+        }
+      } elseif {([is_scan_flop $inst] && $pin eq "SI")
+                || ([string match DLL* [[$inst getMaster] getName]] && $pin eq "D")
+                || ([[$inst getMaster] isBlock] && [is_bit_of $pin $in_port])} {
+        lappend found [list $inst $pin]
+      }
+    }
+  }
+  if {[llength $found] != 1} {
+    error "scan: net [$start getName] leads to [llength $found] chain elements"
+  }
+  return [lindex $found 0]
+}
+
+# Segments of chain i between its fixed ends, the ports and the blocks' scan
+# pins. Each segment is {start end items}, items being the flops and lockup
+# latches in chain order.
+proc chain_segments {chain in_port out_port} {
+  set block [ord::get_db_block]
+  set start "$in_port\[$chain\]"
+  set net [port_net $start]
+  set items {}
+  set segments {}
+  set limit [llength [$block getInsts]]
+  for {set step 0} {$step < $limit} {incr step} {
+    set element [next_scan_element $net $in_port $out_port]
+    if {[llength $element] == 1} {
+      if {$element ne "$out_port\[$chain\]"} {
+        error "scan: chain $chain ends on $element"
+      }
+      lappend segments [list $start $element $items]
+      return $segments
+    }
+    lassign $element inst pin
+    if {[[$inst getMaster] isBlock]} {
+      lappend segments [list $start $element $items]
+      set start [list $inst [string map [list $in_port $out_port] $pin]]
+      set net [[$inst findITerm [lindex $start 1]] getNet]
+      set items {}
+    } else {
+      lappend items $inst
+      set net [[$inst findITerm [expr {$pin eq "SI" ? "QN" : "Q"}]] getNet]
+    }
+    if {$net eq "NULL"} {
+      error "scan: chain $chain stops at [$inst getName]"
+    }
+  }
+  error "scan: chain $chain does not end"
+}
+
+# Segments of every chain, one list for each pair of scan ports
+proc trace_chains {in_port out_port} {
+  set block [ord::get_db_block]
+  set chains {}
+  for {set chain 0} {[$block findBTerm "$in_port\[$chain\]"] ne "NULL"} {incr chain} {
+    lappend chains [chain_segments $chain $in_port $out_port]
+  }
+  return $chains
+}
+
+# Centre of a chain end in microns: a port or {inst pin}
+proc element_xy {element} {
+  if {[llength $element] == 1} {
+    set box [[lindex [[[ord::get_db_block] findBTerm $element] getBPins] 0] getBBox]
+    return [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+                 [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+  }
+  lassign $element inst pin
+  lassign [[$inst findITerm $pin] getAvgXY] found x y
+  return [list [microns $x] [microns $y]]
+}
+
+# Links of a segment from flop to flop, those whose flops hang on different
+# clock leaves, and the length of every link end to end
+proc segment_figures {segment} {
+  lassign $segment start end items
+  set links 0
+  set crossings 0
+  set length 0.0
+  set previous_leaf ""
+  lassign [element_xy $start] x0 y0
+  foreach inst $items {
+    lassign [inst_centre $inst] x y
+    set length [expr {$length + abs($x - $x0) + abs($y - $y0)}]
+    lassign [list $x $y] x0 y0
+    if {![is_scan_flop $inst]} {
+      continue
+    }
+    set leaf [[$inst findITerm CLK] getNet]
+    if {$previous_leaf ne ""} {
+      incr links
+      if {$leaf ne $previous_leaf} {
+        incr crossings
+      }
+    }
+    set previous_leaf $leaf
+  }
+  lassign [element_xy $end] x y
+  set length [expr {$length + abs($x - $x0) + abs($y - $y0)}]
+  return [list $links $crossings $length]
+}
+
+# Clock gate above a clock net, or an empty string for an ungated one
+proc clock_gate_above {net} {
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    set driver [driver_iterm $net]
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {[is_clock_gate $inst]} {
+      return [$inst getName]
+    }
+    if {![is_repeater $inst]} {
+      return ""
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return ""
+}
+
+# Pin that an end element is fed through, going up past buffers that feed
+# nothing else, such as the port buffers
+proc segment_sink {element} {
+  set block [ord::get_db_block]
+  if {[llength $element] == 1} {
+    set sink [$block findBTerm $element]
+  } else {
+    lassign $element inst pin
+    set sink [$inst findITerm $pin]
+  }
+  while {1} {
+    set net [$sink getNet]
+    if {$net eq "NULL" || [llength [$net getBTerms]] + [llength [$net getITerms]] != 2} {
+      return $sink
+    }
+    set driver [driver_iterm $net]
+    if {$driver eq "" || ![regexp {^(BUF|HB)} [[[$driver getInst] getMaster] getName]]} {
+      return $sink
+    }
+    set sink [[$driver getInst] findITerm A]
+  }
+}
+
+# Units of a segment in chain order. Synchronizer flops stay together in
+# the order that the first stitching gave them.
+proc segment_units {items synchronizer_pattern} {
+  set units {}
+  set group ""
+  foreach inst $items {
+    if {![is_scan_flop $inst]} {
+      continue
+    }
+    set name [$inst getName]
+    set this ""
+    if {[string match $synchronizer_pattern $name]} {
+      set this [regsub {\.[^.]*$} $name ""]
+    }
+    if {$this ne "" && $this eq $group} {
+      lset units end 3 [concat [lindex $units end 3] [list $inst]]
+      continue
+    }
+    set group $this
+    lassign [inst_centre $inst] x y
+    lappend units [list $x $y [clock_source [$inst findITerm CLK]] [list $inst]]
+  }
+  return $units
+}
+
+# Units of one leaf in columns, up and down in turn, from either side and
+# starting either way
+proc leaf_path {units column_width flip_x flip_y} {
+  set keyed {}
+  foreach unit $units {
+    set x [expr {$flip_x ? -[lindex $unit 0] : [lindex $unit 0]}]
+    set y [expr {$flip_y ? -[lindex $unit 1] : [lindex $unit 1]}]
+    set column [expr {int(floor($x / $column_width))}]
+    if {$column % 2} {
+      set y [expr {-$y}]
+    }
+    lappend keyed [list $column $y $unit]
+  }
+  return [lmap entry [lsort -integer -index 0 [lsort -real -index 1 $keyed]] {lindex $entry 2}]
+}
+
+proc path_length {x y units x1 y1} {
+  set length 0.0
+  foreach unit $units {
+    lassign $unit ux uy
+    set length [expr {$length + abs($ux - $x) + abs($uy - $y)}]
+    lassign [list $ux $uy] x y
+  }
+  return [expr {$length + abs($x1 - $x) + abs($y1 - $y)}]
+}
+
+# New order of a segment's units: clock domains in their first order, and
+# in each the units of one clock leaf together. Leaves follow their distance
+# along the segment, where a gated leaf counts as lying a lead nearer than
+# it does, so that a link rather goes from a gated flop, whose clock comes
+# late, to an ungated one. Each leaf is walked in the way that joins its
+# neighbours best.
+proc leaf_order {units start end column_width gated_lead} {
+  lassign [element_xy $start] x0 y0
+  lassign [element_xy $end] x1 y1
+  set dx [expr {$x1 - $x0}]
+  set dy [expr {$y1 - $y0}]
+  set span [expr {max(1e-3, hypot($dx, $dy))}]
+
+  set domains {}
+  set leaves [dict create]
+  foreach unit $units {
+    set domain [lindex $unit 2]
+    if {$domain ni $domains} {
+      lappend domains $domain
+    }
+    dict lappend leaves [list $domain [[[lindex $unit 3 0] findITerm CLK] getNet]] $unit
+  }
+
+  # Sort the leaves
+  set groups {}
+  foreach domain $domains {
+    set keyed {}
+    dict for {key members} $leaves {
+      lassign $key leaf_domain leaf
+      if {$leaf_domain ne $domain} {
+        continue
+      }
+      set sum_x 0.0
+      set sum_y 0.0
+      foreach unit $members {
+        set sum_x [expr {$sum_x + [lindex $unit 0]}]
+        set sum_y [expr {$sum_y + [lindex $unit 1]}]
+      }
+      set count [llength $members]
+      set centre [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+      set along [expr {(([lindex $centre 0] - $x0) * $dx + ([lindex $centre 1] - $y0) * $dy) / $span}]
+      if {[clock_gate_above $leaf] eq ""} {
+        set along [expr {$along + $gated_lead}]
+      }
+      lappend keyed [list $along $centre $members]
+    }
+    lappend groups {*}[lsort -real -index 0 $keyed]
+  }
+
+  # Walk each leaf from the end of the one before towards the next
+  set ordered {}
+  set x $x0
+  set y $y0
+  for {set index 0} {$index < [llength $groups]} {incr index} {
+    set members [lindex $groups $index 2]
+    if {$index + 1 < [llength $groups]} {
+      lassign [lindex $groups [expr {$index + 1}] 1] next_x next_y
+    } else {
+      lassign [list $x1 $y1] next_x next_y
+    }
+    set best {}
+    set shortest 1e18
+    foreach flip_x {0 1} {
+      foreach flip_y {0 1} {
+        set path [leaf_path $members $column_width $flip_x $flip_y]
+        set length [path_length $x $y $path $next_x $next_y]
+        if {$length < $shortest} {
+          set shortest $length
+          set best $path
+        }
+      }
+    }
+    lappend ordered {*}$best
+    lassign [lindex $best end] x y
+  }
+  return $ordered
+}
+
+# Rewire one segment's SI pins in a new order of units, moving its lockup
+# latches to wherever the clock domain changes
+proc relink_segment {name segment units} {
+  set block [ord::get_db_block]
+  lassign $segment start end items
+  set net [[[lindex $items 0] findITerm SI] getNet]
+  set sink [segment_sink $end]
+  set latches {}
+  foreach inst $items {
+    if {![is_scan_flop $inst]} {
+      lappend latches $inst
+    }
+  }
+
+  set previous_clock ""
+  set previous_flop ""
+  set used 0
+  foreach unit $units {
+    set clock [lindex $unit 2]
+    if {$previous_clock ne "" && $clock ne $previous_clock} {
+      if {$used < [llength $latches]} {
+        set latch [lindex $latches $used]
+        foreach pin {D CLK} source [list $net [[$previous_flop findITerm CLK] getNet]] {
+          set iterm [$latch findITerm $pin]
+          $iterm disconnect
+          $iterm connect $source
+        }
+        lassign [inst_centre $previous_flop] x y
+        set dbu [$block getDbUnitsPerMicron]
+        $latch setLocation [expr {int($x * $dbu)}] [expr {int($y * $dbu)}]
+        $latch setPlacementStatus PLACED
+        set net [[$latch findITerm Q] getNet]
+      } else {
+        set net [lockup_latch $previous_flop $net "${name}_lockup$used"]
+      }
+      incr used
+    }
+    foreach inst [lindex $unit 3] {
+      set iterm [$inst findITerm SI]
+      if {[$iterm getNet] ne $net} {
+        $iterm disconnect
+        $iterm connect $net
+      }
+      set net [[$inst findITerm QN] getNet]
+      set previous_flop $inst
+    }
+    set previous_clock $clock
+  }
+
+  if {[$sink getNet] ne $net} {
+    if {[llength $end] == 1 && $sink eq [$block findBTerm $end]} {
+      drive_element $end $net
+    } else {
+      $sink disconnect
+      $sink connect $net
+    }
+  }
+
+  # Remove latches that no change of domain needs any more
+  foreach latch [lrange $latches $used end] {
+    set output [[$latch findITerm Q] getNet]
+    foreach iterm [signal_iterms $latch] {
+      $iterm disconnect
+    }
+    if {$output ne "NULL" && [llength [$output getITerms]] == 0 && [llength [$output getBTerms]] == 0} {
+      odb::dbNet_destroy $output
+    }
+    odb::dbInst_destroy $latch
+  }
+}
+
+proc chain_figures {chains} {
+  set links 0
+  set crossings 0
+  set length 0.0
+  foreach segments $chains {
+    foreach segment $segments {
+      lassign [segment_figures $segment] segment_links segment_crossings segment_length
+      incr links $segment_links
+      incr crossings $segment_crossings
+      set length [expr {$length + $segment_length}]
+    }
+  }
+  return [list $links $crossings $length]
+}
+
+# Names of the flops on a set of chains, each once
+proc chain_flops {chains} {
+  set flops [dict create]
+  foreach segments $chains {
+    foreach segment $segments {
+      foreach inst [lindex $segment 2] {
+        if {![is_scan_flop $inst]} {
+          continue
+        }
+        if {[dict exists $flops [$inst getName]]} {
+          error "scan: [$inst getName] is on the chains twice"
+        }
+        dict set flops [$inst getName] 1
+      }
+    }
+  }
+  return [lsort [dict keys $flops]]
+}
+
+# Stitch every chain again once the clock tree stands, so that links stay
+# inside one clock leaf where they can. Each chain keeps its ports, its
+# flops and its segments between blocks. The lead, in microns, lets a gated
+# leaf go ahead of ungated ones nearby. Leads of a leaf's width or more make
+# links of 50 um and longer from flops on timed paths, which setup repair
+# then pays for.
+proc restitch_by_leaf {in_port out_port synchronizer_pattern column_width {gated_lead 5.0}} {
+  set chains [trace_chains $in_port $out_port]
+  set flops [llength [chain_flops $chains]]
+  set members [lmap segments $chains {chain_flops [list $segments]}]
+  lassign [chain_figures $chains] links crossings_before length_before
+
+  # Relink each segment that holds flops
+  set chain 0
+  foreach segments $chains {
+    set index 0
+    foreach segment $segments {
+      lassign $segment start end items
+      set units [segment_units $items $synchronizer_pattern]
+      if {[llength $units] > 0} {
+        relink_segment "scan${chain}_restitch$index" $segment [leaf_order $units $start $end $column_width $gated_lead]
+      }
+      incr index
+    }
+    incr chain
+  }
+  remove_dead_cells
+
+  # Trace the chains again
+  set chains [trace_chains $in_port $out_port]
+  chain_flops $chains
+  if {[lmap segments $chains {chain_flops [list $segments]}] ne $members} {
+    error "scan: a chain holds other flops after restitching"
+  }
+  lassign [chain_figures $chains] links crossings_after length_after
+  puts [format "scan: %d chains of %d flops restitched by clock leaf, %d of %d links across leaves before and %d after, %.0f um of links before and %.0f um after" \
+    [llength $chains] $flops $crossings_before $links $crossings_after $length_before $length_after]
+}

@@ -6,7 +6,7 @@ proc tree_cells {} {
   set file [open [need_file [file join [need_env PNR_CELLS] tree_cells.txt]]]
   foreach name [split [read $file] \n] {
     set name [string trim $name]
-    if {$name ne "" && [llength [get_lib_cells -quiet */$name]] > 0} {
+    if {$name ne "" && [string match $::tree_cell_pattern $name] && [llength [get_lib_cells -quiet */$name]] > 0} {
       lappend cells $name
     }
   }
@@ -34,8 +34,28 @@ proc detach_macro_clocks {net_name} {
   return $detached
 }
 
+# Whether a clock net reaches a port through buffers and inverters alone,
+# with no clock gate on the way
+proc ungated_clock_net {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    if {[llength [$net getBTerms]] > 0} {
+      return 1
+    }
+    set driver [driver_iterm $net]
+    if {$driver eq "" || ![regexp {^(BUF|INV|CKINV|HB)} [[[$driver getInst] getMaster] getName]]} {
+      return 0
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+    if {$net eq "NULL"} {
+      return 0
+    }
+  }
+  return 0
+}
+
 # Leaf nets of the clock tree: nets driven by a buffer or inverter that
-# reach register clock pins
+# reach register clock pins. A leaf behind a clock gate is left out, because
+# a macro hung on it would stop with the gated registers.
 proc register_leaves {} {
   set leaves {}
   foreach net [[ord::get_db_block] getNets] {
@@ -44,6 +64,9 @@ proc register_leaves {} {
     }
     set driver [driver_iterm $net]
     if {$driver eq "" || ![regexp {^(BUF|INV|CKINV)} [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    if {![ungated_clock_net $net]} {
       continue
     }
     foreach iterm [$net getITerms] {
@@ -147,6 +170,25 @@ proc read_extracted_parasitics {stage rules} {
   write_spef $spef
   foreach scene [sta::scenes] {
     read_spef -corner [$scene name] $spef
+  }
+}
+
+# Time a routed stage on the extraction that the release closes on: the
+# sign-off extraction from release 1.2, the layout tool's own before
+proc read_routed_parasitics {stage rules} {
+  if {$::signoff_extraction} {
+    read_signoff_parasitics $stage
+  } else {
+    read_extracted_parasitics $stage $rules
+  }
+}
+
+# Repair a routed stage on that extraction, routing again after each round
+proc repair_routed_stage {setup_margin hold_margin padding rules} {
+  if {$::signoff_extraction} {
+    repair_on_signoff_extraction $setup_margin $hold_margin $padding
+  } else {
+    repair_extracted_timing $setup_margin $hold_margin $padding $rules
   }
 }
 
@@ -534,3 +576,6 @@ proc size_group_delays {groups blocks added} {
 proc bar_inverters {} {
   set_dont_use [get_lib_cells {*/INV* */CKINV*}]
 }
+
+source [file join $::flow_dir lib wire_rc.tcl]
+source [file join $::flow_dir lib extraction.tcl]

@@ -15,6 +15,7 @@ if {$routed} {
 }
 read_libraries $corner
 read_db [need_file [file join $out_dir $stage.odb]]
+read_release_settings
 read_constraints
 
 # Routed stages come with their extracted wires, earlier ones are estimated

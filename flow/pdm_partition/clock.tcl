@@ -29,6 +29,11 @@ report_cts -out_file [file join $out_dir reports clock.cts.rpt]
 
 # Hang the SRAMs on the nearest leaves
 hang_on_leaves $memory_clocks
+
+# Stitch the chains again by clock leaf, so that few links cross branches
+if {$restitch_by_leaf} {
+  restitch_by_leaf scan_in scan_out $synchronizer_pattern $scan_column_width
+}
 report_time "clock tree" $start
 
 # Time the ports from the registers' mean arrival, in both modes

@@ -15,12 +15,12 @@ bar_inverters
 
 # Time the routed design on extracted wires
 set rules [file join $platform_dir rcx_patterns.rules]
-read_extracted_parasitics route $rules
+read_routed_parasitics route $rules
 report_stage routed
 
 # Mend what the extracted wires still miss, with the hold margin of the clock stage
-repair_extracted_timing 0 10 $hold_padding $rules
-read_extracted_parasitics eco $rules
+repair_routed_stage 0 10 $hold_padding $rules
+read_routed_parasitics eco $rules
 report_stage eco
 save_stage eco
 report_time eco $start

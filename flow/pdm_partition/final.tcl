@@ -32,7 +32,7 @@ save_stage final
 write_sdc [file join $out_dir final.sdc]
 
 # Time the final design on extracted wires
-read_extracted_parasitics final [file join $platform_dir rcx_patterns.rules]
+read_routed_parasitics final [file join $platform_dir rcx_patterns.rules]
 report_tree final
 report_stage final
 report_routes final [dict create router_violations $violations]

@@ -80,3 +80,11 @@ set scan_enable scan_en
 set case_ports {scan_en scan_mode}
 set synchronizer_pattern {*sync*}
 set scan_column_width 4.32
+
+# Closure and power settings that release 1.2 turns on
+set signoff_extraction 0
+set tree_cell_pattern *
+set signoff_layer_rc {}
+set restitch_by_leaf 0
+set recover_power 0
+read_release_settings

@@ -12,6 +12,7 @@ set ::timing_view 1
 set ::clock_tree_built 1
 read_libraries $corner
 read_db [need_file [file join $out_dir final.odb]]
+read_release_settings
 read_constraints
 set_propagated_clock [all_clocks]
 read_spef [need_file [file join $out_dir final.spef]]

@@ -143,7 +143,7 @@ estimate_parasitics -placement
 bar_inverters
 repair_design
 repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 5
+repair_hold $hold_margin $hold_padding
 detailed_placement
 check_placement
 check_tap_distance $tap_master 30

@@ -17,7 +17,7 @@ bar_inverters
 
 # Time the routed design on extracted wires
 set rules [file join $platform_dir rcx_patterns.rules]
-read_extracted_parasitics route $rules
+read_routed_parasitics route $rules
 report_stage routed
 
 # Bring the register groups to the partitions' flops on the extracted
@@ -46,7 +46,7 @@ for {set round 1} {$round <= 3} {incr round} {
   detailed_placement
   global_route -end_incremental
   detailed_route -output_drc $eco_drc -verbose 0
-  read_extracted_parasitics eco $rules
+  read_routed_parasitics eco $rules
   if {[dict size $added] == 0} {
     break
   }
@@ -57,19 +57,14 @@ if {[dict size $delays] > 0} {
   detailed_placement
   global_route -end_incremental
   detailed_route -output_drc $eco_drc -verbose 0
-  read_extracted_parasitics eco $rules
+  read_routed_parasitics eco $rules
 }
 set_dont_touch [get_nets {*_delay*}]
 report_block_clocks eco $partition_pins $groups
 
-# Mend what the extracted wires still miss. Hold aims for 20 ps: at FF the
-# sign-off timing read the top's port paths 11 to 16 ps worse than this
-# stage does. Sign-off takes each corner's own register nearest the mean
-# clock arrival as the ports' reference, where this session takes one
-# register for both corners (2.5 ps here), and its extraction reads the
-# west branch of the trunk 11 ps later at FF.
-repair_extracted_timing 20 20 1 $rules
-read_extracted_parasitics eco $rules
+# Mend what the extracted wires still miss, to the margins of the settings
+repair_routed_stage $eco_setup_margin $eco_hold_margin $hold_padding $rules
+read_routed_parasitics eco $rules
 report_stage eco
 save_stage eco
 report_time eco $start

@@ -34,7 +34,7 @@ save_stage final
 write_sdc [file join $out_dir final.sdc]
 
 # Time the final design on extracted wires
-read_extracted_parasitics final [file join $platform_dir rcx_patterns.rules]
+read_routed_parasitics final [file join $platform_dir rcx_patterns.rules]
 report_tree final
 set partitions [block_clock_pins core_clk $partition_master]
 set groups [register_groups core_clk $partitions]

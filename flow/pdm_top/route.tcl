@@ -12,6 +12,7 @@ restore_clocked_stage clock {ss ff} $clock_wire_layer
 set_layer_rc -layer M8 -resistance $m8_resistance
 set_layer_rc -layer M9 -resistance $m9_resistance
 add_shift_mode {ss ff}
+set_signoff_layer_rc $signoff_layer_rc $clock_wire_layer
 set_routing_layers -signal $signal_layers -clock $clock_layers
 bar_inverters
 set_global_routing_layer_adjustment $signal_layers $routing_adjustment
@@ -21,9 +22,18 @@ set congestion [file join $out_dir reports route.congestion.rpt]
 global_route -congestion_report_file $congestion
 estimate_parasitics -global_routing
 report_stage global_route
+if {$signoff_extraction} {
+  write_estimate_sample global_route
+}
 report_routes global_route [dict create overflow_edges [count_overflow $congestion]]
 repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 5
+repair_hold $hold_margin $hold_padding
+
+# Give setup slack beyond the margin back as power, in sizes and threshold voltages
+if {$recover_power} {
+  repair_timing -recover_power 100 -setup_margin $recover_setup_margin
+  repair_hold $hold_margin $hold_padding
+}
 detailed_placement
 check_placement
 

@@ -64,3 +64,21 @@ set case_ports {scan_en scan_mode}
 set scan_near_clock core_clk
 set synchronizer_pattern {*sync*}
 set scan_column_width 4.32
+
+# Hold repair. The clock and route stages pad ends that meet the margin. The
+# ECO aims for 20 ps, because at FF sign-off read the top's port paths 11 to
+# 16 ps worse than the flow's extraction did: sign-off takes each corner's own
+# register nearest the mean clock arrival as the ports' reference, where the
+# flow takes one register for both corners (2.5 ps), and its extraction reads
+# the west branch of the trunk 11 ps later.
+set hold_margin 5
+set hold_padding 1
+set eco_hold_margin 20
+set eco_setup_margin 20
+
+# Closure and power settings that release 1.2 turns on
+set signoff_extraction 0
+set tree_cell_pattern *
+set signoff_layer_rc {}
+set recover_power 0
+read_release_settings
