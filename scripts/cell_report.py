@@ -150,7 +150,11 @@ def main():
     parser.add_argument("--block", action="append", default=[], help="hardened block instantiated at this level")
     parser.add_argument("--cells", type=Path, default=Path("build/cells"))
     parser.add_argument("--out", type=Path)
+    parser.add_argument("--slvt-max", type=float, default=SLVT_LIMIT,
+                        help="highest SLVT share in percent, at most the limit of 28%%")
     options = parser.parse_args()
+    if options.slvt_max > SLVT_LIMIT:
+        parser.error(f"--slvt-max {options.slvt_max} is over the limit of {SLVT_LIMIT:.0f}%")
     out = options.out or options.design.parent / "cells.rpt"
 
     try:
@@ -247,8 +251,8 @@ def main():
     failures = []
     if off_list:
         failures.append(f"{sum(off_list.values())} off-list instances")
-    if slvt_pct > SLVT_LIMIT:
-        failures.append(f"SLVT share {slvt_pct:.1f}% over {SLVT_LIMIT:.0f}%")
+    if slvt_pct > options.slvt_max:
+        failures.append(f"SLVT share {slvt_pct:.1f}% over {options.slvt_max:g}%")
     if weak_tree:
         failures.append(f"{sum(weak_tree.values())} clock tree cells under x4")
     lines.append("")

@@ -516,20 +516,24 @@ def report(stages, layouts, macros, core, enable_port):
         print()
         print(f"stage_area: {len(unclassified)} unclassified instances in {stages[-1]}, such as "
               + " ".join(unclassified[:5]))
+    return tables
 
 
 def self_test():
     """The good case must pass, and a missing or broken DEF must fail."""
-    cases = [("good", [f"floorplan={CASES / 'good.def'}"], 0),
-             ("missing DEF", [f"floorplan={CASES / 'good.def'}", f"place={CASES / 'absent.def'}"], 1)]
-    cases += [(path.name, [f"floorplan={CASES / 'good.def'}", f"place={path}"], 1)
+    cases = [("good", [f"floorplan={CASES / 'good.def'}"], 0, []),
+             ("hold within bound", [f"floorplan={CASES / 'good.def'}"], 0, ["--at-most", "hold=1"]),
+             ("hold over bound", [f"floorplan={CASES / 'good.def'}"], 1, ["--at-most", "hold=0"]),
+             ("unknown class", [f"floorplan={CASES / 'good.def'}"], 1, ["--at-most", "holds=5"]),
+             ("missing DEF", [f"floorplan={CASES / 'good.def'}", f"place={CASES / 'absent.def'}"], 1, [])]
+    cases += [(path.name, [f"floorplan={CASES / 'good.def'}", f"place={path}"], 1, [])
               for path in sorted(CASES.glob("bad_*.def"))]
-    if len(cases) < 3:
+    if len(cases) < 6:
         print(f"stage_area: self-test finds no bad case in {CASES}")
         return 1
     failed = 0
-    for name, stages, expected in cases:
-        command = [sys.executable, __file__]
+    for name, stages, expected, extra in cases:
+        command = [sys.executable, __file__] + extra
         for stage in stages:
             command += ["--stage", stage]
         result = subprocess.run(command, capture_output=True, text=True)
@@ -556,6 +560,8 @@ def main():
     parser.add_argument("--lef", type=Path, action="append", default=[],
                         help="a further LEF, such as a block's abstract")
     parser.add_argument("--enable", default="scan_en", help="scan enable port")
+    parser.add_argument("--at-most", action="append", default=[], metavar="CLASS=COUNT",
+                        help="fail if the last stage holds more cells of a class, such as hold=833")
     parser.add_argument("--self-test", action="store_true", help="run the cases of tests/cases/stage_area")
     options = parser.parse_args()
     if options.self_test:
@@ -586,11 +592,29 @@ def main():
         margin = row_height()
         x0, y0, x1, y1 = layouts[stages[0]].die
         core = (x0, y0 + margin, x1, y1 - margin)
-        report(stages, layouts, macros, core, options.enable)
+        tables = report(stages, layouts, macros, core, options.enable)
+        bounds = []
+        for entry in options.at_most:
+            kind, _, count = entry.partition("=")
+            if kind not in CLASSES or not count.isdigit():
+                raise StageError(f"--at-most {entry}: not CLASS=COUNT with a class of the table")
+            bounds.append((kind, int(count)))
     except (StageError, OSError, ValueError) as error:
         print(f"FAIL stage_area: {error}", flush=True)
         return 1
-    return 0
+
+    # Check the last stage's counts
+    last = stages[-1]
+    failed = 0
+    for kind, bound in bounds:
+        count = sum(n for (row_kind, _), n in tables[last]["count"].items() if row_kind == kind)
+        label = STAGED.get(kind, kind)
+        if count > bound:
+            failed += 1
+            print(f"FAIL {label} in {last}: {count}, over {bound}")
+        else:
+            print(f"PASS {label} in {last}: {count}, at most {bound}")
+    return 1 if failed else 0
 
 
 if __name__ == "__main__":
