@@ -61,28 +61,38 @@ signoff-routed: layout
 	$(SIGNOFF) run signoff/pdm_partition.toml --only $(SIGNOFF_ROUTED) -j $(SIGNOFF_CORES) --out build/signoff/pdm_partition.routed
 	$(SIGNOFF) run signoff/pdm_top.toml --only $(SIGNOFF_ROUTED) -j $(SIGNOFF_CORES) --out build/signoff/pdm_top.routed
 
-# Every check of the sign-off command, partition first, then the project's own
-# checks. Every part runs even when an earlier one fails, so that one run lists
-# every miss; the target fails at the end. SIGNOFF_FLAGS takes --release or --record.
+# Sign-off of the present release, 1.2, from a clean checkout: the layouts
+# of releases 1.0 and 1.1, which its frozen tables start from and whose
+# final DEFs must keep their hashes, beside the layout of release 1.2, then
+# every check of the sign-off command on release 1.2, partition first, and
+# the project's own checks. SIGNOFF_FLAGS takes --release or --record.
 #
-# Release 1.0 and the ECO of release 1.1 run one after the other once both
-# layouts stand. A whole sign-off run at this size takes most of the
-# machine's 47 GB (the machine's notes give 36 GB at 90,000 cells), and the
-# two side by side, with another build beside them, ran out of memory once.
-# SIGNOFF_RELEASE_JOBS = 2 runs them side by side on a larger machine.
+# The two layouts run side by side on 8 cores each, the thread count that
+# their recorded results were made with. A whole sign-off run at this size
+# takes most of the machine's 47 GB, so release 1.0's and 1.1's sign-off
+# (signoff-1.0, signoff-1.1, or both in signoff-1.1-all) run only by their
+# own targets.
 SIGNOFF_FLAGS ?=
 SIGNOFF_RELEASE_JOBS ?= 1
 SIGNOFF_RELEASE_CORES ?= 8
-.PHONY: signoff signoff-1.0 signoff-1.1
-signoff: layout eco-layout
+.PHONY: signoff signoff-1.0 signoff-1.1 signoff-1.1-all signoff-layouts
+signoff: signoff-layouts
+	@$(MAKE) --no-print-directory signoff-1.2 SIGNOFF_CORES=$(SIGNOFF_RELEASE_CORES) FLAT_THREADS=$(SIGNOFF_RELEASE_CORES)
+
+# Synthesis first, then both layouts, the second without its synthesis goals
+signoff-layouts:
+	@$(MAKE) --no-print-directory cells synth-partition synth-top eco-synth
+	@$(MAKE) --no-print-directory -j 2 eco-layout layout-1.2 R12_GOALS="$(r12_no_goals)"
+
+signoff-1.1-all: layout eco-layout
 	@$(MAKE) --no-print-directory -j $(SIGNOFF_RELEASE_JOBS) signoff-1.0 signoff-1.1 \
 	  SIGNOFF_CORES=$(SIGNOFF_RELEASE_CORES) FLAT_THREADS=$(SIGNOFF_RELEASE_CORES)
-	@echo "signoff: every part of both releases passed"
+	@echo "signoff: every part of releases 1.0 and 1.1 passed"
 
 signoff_run = failed=""; \
   run() { part=$$1; shift; echo "signoff: $$part"; "$$@" || failed="$$failed $$part"; }
 
-signoff-1.0:
+signoff-1.0: layout
 	@$(signoff_run); \
 	run pdm_partition $(SIGNOFF) run signoff/pdm_partition.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS); \
 	run pdm_top $(SIGNOFF) run signoff/pdm_top.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS); \
@@ -91,7 +101,7 @@ signoff-1.0:
 	if [ -n "$$failed" ]; then echo "signoff: release 1.0 failed:$$failed"; exit 1; fi; \
 	echo "signoff: every part of release 1.0 passed"
 
-signoff-1.1:
+signoff-1.1: eco-layout
 	@$(signoff_run); \
 	run pdm_partition_eco $(SIGNOFF) run signoff/pdm_partition_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS); \
 	run pdm_top_eco $(SIGNOFF) run signoff/pdm_top_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS); \
@@ -175,11 +185,12 @@ handoff_partition_lib = PNR_PARTITION_LIB=$(HANDOFF_DIR)/pdm_partition/pdm_parti
 handoff_partition_lef_pdm_partition :=
 handoff_partition_lef_pdm_top := PNR_PARTITION_LEF=$(PNR_PART)/pdm_partition.lef
 
-# make handoff writes the views of both releases: release 1.0's into
-# build/handoff and release 1.1's into build/handoff-1.1 (handoff-eco below).
+# make handoff writes the views of the present release, 1.2, into
+# build/handoff-1.2 (handoff-1.2 below). handoff-1.0 and handoff-eco write
+# those of releases 1.0 and 1.1 into build/handoff and build/handoff-1.1.
 # handoff-views writes one release's views from PNR_DIR into HANDOFF_DIR.
 .PHONY: handoff handoff-1.0 handoff-views handoff-self-test
-handoff: handoff-1.0 handoff-eco
+handoff: handoff-1.2
 
 handoff-1.0: $(HANDOFF_GOALS)
 	@$(MAKE) --no-print-directory handoff-views HANDOFF_GOALS=
@@ -286,6 +297,16 @@ handoff-eco: eco-layout abstract-top
 	  HANDOFF_WORK=$(HANDOFF_ECO_DIR).work HANDOFF_SIGNOFF_pdm_partition=build/signoff/pdm_partition_eco \
 	  HANDOFF_SIGNOFF_pdm_top=build/signoff/pdm_top_eco
 
+# Hand-off views of release 1.2, checked against its sign-off runs. The
+# partition's constraints take the release's channel hold budget.
+HANDOFF_R12_DIR ?= build/handoff-1.2
+.PHONY: handoff-1.2
+handoff-1.2:
+	@$(r12_make) layout abstract-top
+	$(R12_CHANNEL_HOLD) $(MAKE) --no-print-directory handoff-views PNR_DIR=$(R12_PNR) HANDOFF_GOALS= \
+	  HANDOFF_DIR=$(HANDOFF_R12_DIR) HANDOFF_WORK=$(HANDOFF_R12_DIR).work \
+	  HANDOFF_SIGNOFF_pdm_partition=build/signoff/pdm_partition_r12 HANDOFF_SIGNOFF_pdm_top=build/signoff/pdm_top_r12
+
 # The partition's func view at SS written with part_index held at one copy's
 # index, against the delivered view, which leaves part_index free: the arcs
 # of HANDOFF_STUDY_PINS in both. It reads the hand-off files as they are.
@@ -324,10 +345,26 @@ stage-area: eco-partition final-partition
 stage-area-self-test:
 	$(PYTHON) scripts/stage_area.py --self-test
 
-# Picture of the routed top for the README, signal metals M2 to M5
+# The other checks of release 1.2's scripts, each on its own cases
+.PHONY: script-self-test
+script-self-test:
+	$(PYTHON) scripts/compare_parasitics.py --self-test
+	$(PYTHON) scripts/power_breakdown.py --self-test
+	$(PYTHON) scripts/vt_report.py --self-test
+	$(PYTHON_EXE) scripts/layout_picture.py --self-test
+
+# Floorplan pictures of the present release for the README and the
+# documents, the top and one partition. doc/images/ holds the files that this
+# target writes.
+PICTURE_DIR ?= $(R12_PNR)
 .PHONY: doc-picture
-doc-picture: gds-top
-	$(PYTHON_EXE) scripts/layout_picture.py --gds $(PNR_TOP)/final.gds --out doc/images/pdm_top.png --width 1400 --top-layer M5
+doc-picture:
+	@$(r12_make) final-partition final-top
+	$(PYTHON_EXE) scripts/layout_picture.py --view top --def $(PICTURE_DIR)/pdm_top/final.def \
+	  --partition-def $(PICTURE_DIR)/pdm_partition/final.def \
+	  --lef $(PNR_PLATFORM)/lef/fakeram7_128x64.lef --width 1400 --out doc/images/pdm_top.png
+	$(PYTHON_EXE) scripts/layout_picture.py --view partition --def $(PICTURE_DIR)/pdm_partition/final.def \
+	  --lef $(PNR_PLATFORM)/lef/fakeram7_128x64.lef --width 600 --out doc/images/pdm_partition.png
 
 # Release 1.1: the tracker hold ECO
 #
@@ -406,14 +443,149 @@ signoff-mutants-eco: eco-src
 	$(SIGNOFF) run signoff/pdm_partition_eco.toml --only mutants -j $(SIGNOFF_CORES) --out build/signoff/pdm_partition_eco.mutants
 	$(SIGNOFF) run signoff/pdm_top_eco.toml --only mutants -j $(SIGNOFF_CORES) --out build/signoff/pdm_top_eco.mutants
 
+# Release 1.2: a new layout of release 1.1's function
+#
+# Both levels are laid out again from release 1.1's netlists, in release
+# 1.1's outlines, pins and places, with the settings of flow/release-1.2 on
+# top of each level's own. The build goes to its own folder, so that releases
+# 1.0 and 1.1 build beside it unchanged.
+R12_DIR ?= build/r12
+R12_PNR := $(R12_DIR)/pnr
+R12_PART := $(R12_PNR)/pdm_partition
+R12_TOP := $(R12_PNR)/pdm_top
+R12_SETTINGS := flow/release-1.2/pdm_partition.tcl flow/release-1.2/pdm_top.tcl
+
+# The channel hold budgets, for the sessions that read the partition's
+# constraints without the layout settings, which set them for the layout
+R12_CHANNEL_HOLD = CHANNEL_INPUT_HOLD_PS=15 CHANNEL_OUTPUT_HOLD_PS=30
+
+R12_GOALS ?= PNR_SYNTH_GOAL_pdm_partition=eco-synth
+r12_make = $(R12_CHANNEL_HOLD) $(MAKE) --no-print-directory PNR_DIR=$(R12_PNR) \
+  PNR_NETLIST_pdm_partition=$(ECO_SYN)/pdm_partition/synth.v $(R12_GOALS) \
+  PNR_SETTINGS_pdm_partition=flow/release-1.2/pdm_partition.tcl PNR_SETTINGS_pdm_top=flow/release-1.2/pdm_top.tcl \
+  REPORT_DIR=$(R12_DIR)/reports FLAT_DIR=$(R12_DIR)/flat
+
+# The layout's make without its synthesis goals, for callers that ran them
+r12_no_goals = PNR_SYNTH_GOAL_pdm_partition= PNR_SYNTH_GOAL_pdm_top= PNR_CELLS_GOAL=
+
+.PHONY: layout-1.2 place-1.2 final-partition-1.2 final-1.2
+layout-1.2:
+	@$(r12_make) layout
+
+place-1.2:
+	@$(r12_make) place-partition
+
+final-partition-1.2:
+	@$(r12_make) final-partition gds-partition abstract-partition
+
+final-1.2:
+	@$(r12_make) final-partition final-top
+
+# Final DEFs of the earlier releases, which building them at head must give
+RELEASE_DEF_HASHES := \
+  build/pnr/pdm_partition/final.def=52b47aea789d243fccd4292d29473e10922d1462adaac78548942b69790189ff \
+  build/pnr/pdm_top/final.def=50b1ba5c87a74c53dabc19fe6566525d42576ab4b488745d6c75ee2c0f40ee57 \
+  build/eco/pnr/pdm_partition/final.def=375d5c574f8f99a2d5e4d6f87b7bc3b5b429e65f18cfcdfc8679350f4022176b
+
+.PHONY: release-hashes
+release-hashes: layout eco-layout
+	@failed=0; for entry in $(RELEASE_DEF_HASHES); do \
+	  file=$${entry%%=*}; want=$${entry#*=}; have=$$(sha256sum < $$file | cut -d' ' -f1); \
+	  if [ "$$have" = "$$want" ]; then echo "PASS $$file: $${have:0:16}"; \
+	  else echo "FAIL $$file: $${have:0:16}, recorded $${want:0:16}"; failed=$$((failed + 1)); fi; \
+	done; [ $$failed -eq 0 ]
+
+# The targets of release 1.2 that the sign-off command does not measure:
+# hold cells at half of release 1.0's count at each level, and an SLVT share
+# not above release 1.0's (10,507 of 73,981 cells in the partition, 248 of
+# 15,201 at the top)
+R12_HOLD_MAX_pdm_partition := 833
+R12_HOLD_MAX_pdm_top := 1514
+R12_SLVT_MAX_pdm_partition := 14.20
+R12_SLVT_MAX_pdm_top := 1.63
+
+.PHONY: goals-1.2
+goals-1.2:
+	@mkdir -p $(R12_DIR)/reports
+	@failed=0; \
+	python3 scripts/stage_area.py --stage final=$(R12_PART)/final.def --at-most hold=$(R12_HOLD_MAX_pdm_partition) \
+	  > $(R12_DIR)/reports/pdm_partition.hold.txt || failed=$$((failed + 1)); \
+	python3 scripts/stage_area.py --stage final=$(R12_TOP)/final.def --lef $(R12_PART)/pdm_partition.lef \
+	  --at-most hold=$(R12_HOLD_MAX_pdm_top) > $(R12_DIR)/reports/pdm_top.hold.txt || failed=$$((failed + 1)); \
+	grep -hE '^(PASS|FAIL)' $(R12_DIR)/reports/pdm_partition.hold.txt $(R12_DIR)/reports/pdm_top.hold.txt; \
+	$(foreach level,pdm_partition pdm_top,\
+	  python3 scripts/cell_report.py $(R12_PNR)/$(level)/final.def --level $(level) --cells $(SYNTH_CELLS) \
+	    $(CELLRPT_ARGS_$(level)) --slvt-max $(R12_SLVT_MAX_$(level)) --out $(R12_DIR)/reports/$(level).vt.rpt \
+	    > /dev/null || failed=$$((failed + 1)); \
+	  grep -E '^(  SLVT|result)' $(R12_DIR)/reports/$(level).vt.rpt | sed 's/^/$(level): /';) \
+	[ $$failed -eq 0 ]
+
+# Equivalence of both final netlists, scan flops in, against release 1.1's RTL
+define r12_eq
+	@mkdir -p $(R12_DIR)/eq/pdm_partition
+	python3 tools/eqcheck/eq_job.py --level pdm_partition --netlist $(R12_PART)/final.v \
+	  --sources $(ECO_SYN)/pdm_partition/sources.f --stages $(ECO_SYN)/pdm_partition/stages \
+	  --out $(R12_DIR)/eq/pdm_partition --cells $(SYNTH_CELLS) \
+	  --threads $(EQ_THREADS) --wall $(EQ_WALL_S) $(EQ_ARGS_pdm_partition)
+	$(MAKE) --no-print-directory eq-top NETLIST=$(R12_TOP)/final.v EQ_DIR=$(R12_DIR)/eq
+endef
+
+.PHONY: eq-1.2
+eq-1.2: eco-synth synth-top
+	@$(r12_make) $(r12_no_goals) final-partition final-top
+	$(r12_eq)
+
+# Global-route estimates of release 1.2 against the sign-off extraction of
+# its final layouts: the whole level, and the nets of the worst paths at
+# global route (the tolerances are derived in doc/floorplan.rst, "Wire
+# estimates")
+.PHONY: extraction-agreement-1.2
+extraction-agreement-1.2:
+	@mkdir -p $(R12_DIR)/reports
+	@failed=0; $(foreach level,pdm_partition pdm_top,\
+	  echo "agreement: $(level)"; \
+	  python3 scripts/compare_parasitics.py --estimate $(R12_PNR)/$(level)/global_route.estimate_ss \
+	    --reference build/signoff/$(level)_r12/parasitics/SS.spef --nets $(R12_PNR)/$(level)/global_route.sample_nets.txt \
+	    > $(R12_DIR)/reports/$(level).agreement.txt 2>&1 || failed=$$((failed + 1)); \
+	  grep -E '^compare: (result|FAIL)' $(R12_DIR)/reports/$(level).agreement.txt;) \
+	$(call flat_verdict,extraction-agreement)
+
+# The project's own checks on release 1.2
+.PHONY: scan-sim-1.2 flat-timing-1.2 level-report-1.2 ir-sum-1.2
+scan-sim-1.2: layout-1.2
+	$(sim_env) SCAN_STAGE=final SCAN_TOP_NETLIST=$(R12_TOP)/final.v SCAN_PARTITION_NETLIST=$(R12_PART)/final.v \
+	  SCAN_BUILD=$(R12_DIR)/xsim/scan bash tests/scan/run_scan.sh
+
+flat-timing-1.2 level-report-1.2: %-1.2: layout-1.2
+	@$(r12_make) $* FLAT_GOALS=
+
+ir-sum-1.2:
+	@$(r12_make) ir-sum IR_PARTITION_REPORT=build/signoff/pdm_partition_r12/report.json \
+	  IR_TOP_REPORT=build/signoff/pdm_top_r12/report.json
+
+# Sign-off of release 1.2: both levels' configurations, with their goals and
+# frozen tables against release 1.1, then the project's own checks. Every
+# part runs even when an earlier one fails, and the target fails at the end.
+.PHONY: signoff-1.2
+signoff-1.2:
+	@$(signoff_run); \
+	run release-hashes $(MAKE) --no-print-directory release-hashes; \
+	run pdm_partition_r12 $(SIGNOFF) run signoff/pdm_partition_r12.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS); \
+	run pdm_top_r12 $(SIGNOFF) run signoff/pdm_top_r12.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS); \
+	for part in goals-1.2 extraction-agreement-1.2 scan-sim-1.2 xprop-sim-eco flat-timing-1.2 level-report-1.2 ir-sum-1.2 eq-1.2; do \
+	  run $$part $(MAKE) --no-print-directory $$part; done; \
+	if [ -n "$$failed" ]; then echo "signoff: release 1.2 failed:$$failed"; exit 1; fi; \
+	echo "signoff: every part of release 1.2 passed"
+
 # Everything that a landing must pass
 #
-# make ci runs the parts below side by side in one make -j, at thread counts
-# that keep their sum near the machine's 15 cores. The partition's routed
-# groups set the wall time, because their two constraint audits take about
-# 20 minutes after six timing runs. They start as soon as the partition's
-# final stage is written, with eight cores, so that the timing runs and then
-# both audits run at once.
+# make ci builds the present release, 1.2, at full size through detailed
+# routing at both levels, with its early checks and the equivalence of both
+# final netlists, and runs the source checks of every release's
+# configurations. The parts run side by side in one make -j, at thread counts
+# that keep their sum near the machine's 15 cores. The mutants set the wall
+# time, so they start first. Releases 1.0 and 1.1 are built and checked by
+# make signoff, which compares their final DEFs with the recorded hashes.
 #
 # Synthesis and layout keep the thread counts of make signoff, because the
 # layout tool's results follow its thread count, and CI must build the
@@ -426,17 +598,9 @@ CI_EQ_THREADS ?= 2
 CI_FUNCTION_CORES ?= 2
 CI_MUTANTS_CORES ?= 2
 CI_EARLY_CORES ?= 2
-CI_ROUTED_CORES ?= 8
 
-CI_LEVELS = partition top
-CI_FUNCTION = $(addprefix ci-function-,$(CI_LEVELS))
-CI_MUTANTS = $(addprefix ci-mutants-,$(CI_LEVELS))
-CI_EARLY = $(addprefix ci-early-,$(CI_LEVELS))
-CI_EQ = $(addprefix ci-eq-,$(CI_LEVELS))
-CI_ROUTED = $(addprefix ci-routed-,$(CI_LEVELS))
-
-# Run one sign-off group of one level, its part's name on every line:
-# $(call ci_signoff,LEVEL,PART,ARGUMENTS,CORES)
+# Run one sign-off group of one configuration, its part's name on every line:
+# $(call ci_signoff,CONFIGURATION,PART,ARGUMENTS,CORES)
 define ci_signoff
 	@echo "ci: $(2) of pdm_$(1) started"
 	@start=$$(date +%s); set -o pipefail; \
@@ -447,54 +611,44 @@ define ci_signoff
 	  exit $$status
 endef
 
-# Sources
-$(CI_FUNCTION): ci-function-%:
+# Source checks of every configuration, and the mutants of the frozen RTL
+CI_CONFIGURATIONS = partition top partition_eco top_eco partition_r12 top_r12
+CI_FUNCTION = $(addprefix ci-function-,$(CI_CONFIGURATIONS))
+CI_MUTANTS = ci-mutants-partition ci-mutants-top
+
+$(CI_FUNCTION): ci-function-%: eco-src
 	$(call ci_signoff,$*,function,--only $(SIGNOFF_FUNCTION),$(CI_FUNCTION_CORES))
 
 $(CI_MUTANTS): ci-mutants-%:
 	$(call ci_signoff,$*,mutants,--only mutants,$(CI_MUTANTS_CORES))
 
-# Placed levels
-ci-early-partition: place-partition
-ci-early-top: place-top
+# Release 1.2's layout to GDS, its placed levels' early checks and the
+# equivalence of its final netlists. Synthesis runs once, ahead of the
+# layout's own make, which then leaves it alone.
+CI_R12 = $(r12_make) $(r12_no_goals)
+
+ci-synth: cells synth-top eco-synth
+
+ci-place-1.2: ci-synth
+	@$(CI_R12) place-partition
+
+ci-layout-1.2: ci-place-1.2
+	@$(CI_R12) layout
+
+ci-early-partition_r12: ci-place-1.2
+ci-early-top_r12: ci-layout-1.2
+CI_EARLY = ci-early-partition_r12 ci-early-top_r12
 $(CI_EARLY): ci-early-%:
-	$(call ci_signoff,$*,early,--early $(PNR_DIR)/pdm_$*/place.def,$(CI_EARLY_CORES))
+	$(call ci_signoff,$*,early,--early $(R12_PNR)/pdm_$(subst _r12,,$*)/place.def,$(CI_EARLY_CORES))
 
-# Routed levels, the top with the partition's views
-ci-routed-partition: final-partition
-ci-routed-top: final-top gds-partition
-$(CI_ROUTED): ci-routed-%:
-	$(call ci_signoff,$*,routed,--only $(SIGNOFF_ROUTED),$(CI_ROUTED_CORES))
+ci-eq-1.2: ci-layout-1.2
+	$(r12_eq)
 
-# Equivalence of the final netlists. Both sub-makes rewrite the synthesis
-# stamps, so the top's waits for the partition's.
-ci-eq-partition: final-partition
-	$(MAKE) eq-partition NETLIST=$(PNR_PART)/final.v
-
-ci-eq-top: final-top | ci-eq-partition
-	$(MAKE) eq-top NETLIST=$(PNR_TOP)/final.v
-
-# Release 1.1: the ECO's source checks, its layout on release 1.0's, the
-# frozen checks of both levels against release 1.0 and the scan chains
-CI_FUNCTION_ECO = ci-function-partition_eco ci-function-top_eco
-CI_FROZEN_ECO = ci-frozen-partition_eco ci-frozen-top_eco
-
-$(CI_FUNCTION_ECO): ci-function-%: eco-src
-	$(call ci_signoff,$*,function,--only $(SIGNOFF_FUNCTION),$(CI_FUNCTION_CORES))
-
-$(CI_FROZEN_ECO): ci-frozen-%: eco-layout
-	$(call ci_signoff,$*,frozen,--only frozen,$(CI_EARLY_CORES))
-
-CI_ECO = $(CI_FUNCTION_ECO) eco-unit eco-model-test eco-bench xprop-sim-eco eco-layout $(CI_FROZEN_ECO) \
-  eco-top-unchanged scan-sim-eco
-
-# The sign-off runs of the sources read a final DEF where one exists. They
-# come first, so that make starts them before the layout writes one.
 CI_PARTS = $(CI_MUTANTS) $(CI_FUNCTION) signoff-lock unit model-test xprop-sim \
-  cells synth-partition synth-top cellrpt-partition cellrpt-top pnr check-floorplan scan-sim \
-  $(CI_EARLY) layout $(CI_EQ) $(CI_ROUTED) handoff-self-test stage-area-self-test $(CI_ECO)
+  eco-unit eco-model-test eco-bench xprop-sim-eco handoff-self-test stage-area-self-test script-self-test \
+  ci-layout-1.2 $(CI_EARLY) ci-eq-1.2
 
-.PHONY: ci ci-parts $(CI_FUNCTION) $(CI_MUTANTS) $(CI_EARLY) $(CI_EQ) $(CI_ROUTED) $(CI_FUNCTION_ECO) $(CI_FROZEN_ECO)
+.PHONY: ci ci-parts ci-synth ci-place-1.2 ci-layout-1.2 ci-eq-1.2 $(CI_FUNCTION) $(CI_MUTANTS) $(CI_EARLY)
 ci:
 	$(MAKE) -j $(CI_JOBS) --keep-going ci-parts SYNTH_THREADS=$(CI_SYNTH_THREADS) \
 	  PNR_THREADS=$(CI_PNR_THREADS) SIM_THREADS=$(CI_SIM_THREADS) EQ_THREADS=$(CI_EQ_THREADS)

@@ -79,6 +79,39 @@ proc register_leaves {} {
   return $leaves
 }
 
+# Give the buffers that drive register clock pins a smaller master of the
+# same threshold voltage. The sizes are pairs: {BUFx12 BUFx8} turns
+# BUFx12_ASAP7_75t_L into BUFx8_ASAP7_75t_L.
+proc resize_clock_leaves {sizes} {
+  set db [ord::get_db]
+  dict for {from to} $sizes {
+    set count 0
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {![regexp "^${from}_(ASAP7_75t_\\w+)\$" [[$inst getMaster] getName] -> suffix]} {
+        continue
+      }
+      set net [[$inst findITerm Y] getNet]
+      if {$net eq "NULL"} {
+        continue
+      }
+      set leaf 0
+      foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getName] eq "CLK" && ![[[$iterm getInst] getMaster] isBlock]} {
+          set leaf 1
+          break
+        }
+      }
+      set master [$db findMaster ${to}_$suffix]
+      if {!$leaf || $master eq "NULL"} {
+        continue
+      }
+      $inst swapMaster $master
+      incr count
+    }
+    puts "flow: $count clock leaf buffers from $from to $to"
+  }
+}
+
 # Hang each macro clock pin on the leaf net of the register tree whose
 # driver stands nearest to it
 proc hang_on_leaves {iterms} {

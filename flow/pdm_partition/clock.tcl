@@ -30,6 +30,9 @@ report_cts -out_file [file join $out_dir reports clock.cts.rpt]
 # Hang the SRAMs on the nearest leaves
 hang_on_leaves $memory_clocks
 
+# Drive the leaves one size down where the settings ask for it
+resize_clock_leaves $clock_leaf_sizes
+
 # Stitch the chains again by clock leaf, so that few links cross branches
 if {$restitch_by_leaf} {
   restitch_by_leaf scan_in scan_out $synchronizer_pattern $scan_column_width

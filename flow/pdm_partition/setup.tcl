@@ -84,6 +84,7 @@ set scan_column_width 4.32
 # Closure and power settings that release 1.2 turns on
 set signoff_extraction 0
 set tree_cell_pattern *
+set clock_leaf_sizes {}
 set signoff_layer_rc {}
 set restitch_by_leaf 0
 set recover_power 0

@@ -18,6 +18,11 @@ set signoff_layer_rc {
   M6 {0.0118795 0.1444}
 }
 
+# Drive the clock tree's leaves one size down. The clock is two thirds of the
+# partition's power, and the smaller leaves keep the clock-pin slew at TT
+# under the limit of 60 ps.
+set clock_leaf_sizes {BUFx12f BUFx8 BUFx12 BUFx8}
+
 # Stitch the scan chains again by clock leaf once the tree stands
 set restitch_by_leaf 1
 
