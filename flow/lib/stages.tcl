@@ -81,7 +81,9 @@ proc register_leaves {} {
 
 # Give the buffers that drive register clock pins a smaller master of the
 # same threshold voltage. The sizes are pairs: {BUFx12 BUFx8} turns
-# BUFx12_ASAP7_75t_L into BUFx8_ASAP7_75t_L.
+# BUFx12_ASAP7_75t_L into BUFx8_ASAP7_75t_L. A leaf that an SRAM hangs on
+# keeps its size, because the SRAM's clock pin took the smaller leaves'
+# slew to 63 ps at TT, over the limit of 60 ps.
 proc resize_clock_leaves {sizes} {
   set db [ord::get_db]
   dict for {from to} $sizes {
@@ -95,14 +97,16 @@ proc resize_clock_leaves {sizes} {
         continue
       }
       set leaf 0
+      set macro 0
       foreach iterm [$net getITerms] {
-        if {[[$iterm getMTerm] getName] eq "CLK" && ![[[$iterm getInst] getMaster] isBlock]} {
+        if {[[[$iterm getInst] getMaster] isBlock]} {
+          set macro 1
+        } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
           set leaf 1
-          break
         }
       }
       set master [$db findMaster ${to}_$suffix]
-      if {!$leaf || $master eq "NULL"} {
+      if {!$leaf || $macro || $master eq "NULL"} {
         continue
       }
       $inst swapMaster $master
