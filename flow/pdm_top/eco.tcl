@@ -62,6 +62,41 @@ if {[dict size $delays] > 0} {
 set_dont_touch [get_nets {*_delay*}]
 report_block_clocks eco $partition_pins $groups
 
+# Give SLVT cells whose worst setup slack lies above the settings' floor, in
+# ps, their approved LVT twins, which have the same footprint and pins, so
+# that no wire moves. Release 1.2 sets the floor; the repair below mends
+# what the swaps cost.
+if {[info exists slvt_slack_floor]} {
+  set approved [dict create]
+  set file [open [need_file [file join [need_env PNR_CELLS] approved.txt]]]
+  foreach line [split [read $file] \n] {
+    dict set approved [string trim $line] 1
+  }
+  close $file
+  set swapped 0
+  set kept 0
+  foreach cell [get_cells *] {
+    if {![regexp {^(.*)_ASAP7_75t_SL$} [get_property $cell ref_name] -> base]} {
+      continue
+    }
+    set twin [get_lib_cells -quiet */${base}_ASAP7_75t_L]
+    set worst 1e9
+    foreach pin [get_pins -quiet -of_objects $cell] {
+      set slack [get_property $pin slack_max]
+      if {[string is double -strict $slack] && $slack < $worst} {
+        set worst $slack
+      }
+    }
+    if {$twin ne "" && [dict exists $approved ${base}_ASAP7_75t_L] && $worst > $slvt_slack_floor} {
+      replace_cell $cell [lindex $twin 0]
+      incr swapped
+    } else {
+      incr kept
+    }
+  }
+  puts "flow: $swapped SLVT cells to LVT above $slvt_slack_floor ps of setup slack, $kept kept"
+}
+
 # Mend what the extracted wires still miss, to the margins of the settings
 repair_routed_stage $eco_setup_margin $eco_hold_margin $hold_padding $rules
 read_routed_parasitics eco $rules

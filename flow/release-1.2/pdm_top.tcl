@@ -23,6 +23,12 @@ set signoff_layer_rc {
   M7 {0.0125095 0.1523}
 }
 
+# Give SLVT cells with 30 ps of setup slack or more their LVT twins on the
+# routed design. Synthesis chose most of the top's SLVT cells, and the hold
+# cells that release 1.2 leaves out made their share larger than release
+# 1.0's.
+set slvt_slack_floor 30
+
 # Give setup slack beyond the margin back as power
 set recover_power 1
 set recover_setup_margin 10
