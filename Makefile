@@ -537,8 +537,8 @@ eq-1.2: eco-synth synth-top
 
 # Global-route estimates of release 1.2 against the sign-off extraction of
 # its final layouts: the whole level, and the nets of the worst paths at
-# global route (the tolerances are derived in doc/floorplan.rst, "Wire
-# estimates")
+# global route (the tolerances are derived in the run record "Closing the
+# routed stages on the sign-off extraction")
 .PHONY: extraction-agreement-1.2
 extraction-agreement-1.2:
 	@mkdir -p $(R12_DIR)/reports

@@ -155,3 +155,209 @@ name. No case is left uncovered.
      - The ``COMMIT`` write is acknowledged only after the output crossbar
        has switched, so no later write reaches a shadow map first.
      - run ``swap``
+
+Release 1.2
+-----------
+
+Release 1.2 splits each channel's hold budget between its two ends, closes
+the routed stages on the sign-off extraction with wire estimates fitted to
+it, lowers the top's hold margin to 10 ps without padding and stitches the
+partition's chains again by clock leaf. It was reviewed before its layout by
+readers who had no part in the change, on the change as it stood in the
+working tree. Each case was worked through release 1.1's signed-off
+layouts, whose partition release 1.2 lays out again: the partition alone in
+OpenROAD at FF on the sign-off extraction, in both modes, with
+``CHANNEL_HOLD_PS`` (the single variable of the first draft) at 0 and at 15; release 1.1's flat timing; the top's
+netlist; and the partition's FF timing view written with and without the
+split. Figures are in ps at FF unless a corner is named.
+
+Nothing of release 1.2 has been laid out yet, so every figure rests on
+release 1.1's layout, and each row names the run of release 1.2 that must
+confirm it. Not checked: what restitching, the fitted wire values and power
+recovery do to a real layout; crosstalk, which neither extraction hands to
+static timing; the top's wires over the partitions, which neither level's
+extraction sees beside the partition's own; the SS and TT corners.
+
+Two rows asked for a change before the layout started. H1 was taken: the
+partition's output hold budget is 30 ps and its input budget 15 ps, because a
+channel that misses hold cannot be repaired at the top. H9 was not: the top
+is still laid out and signed off with the partition's ``func`` views, and
+flat timing of both levels in ``shift`` at FF, which reads the partition's
+netlist, is the check that covers the two pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 10 30 15
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - H1
+     - A channel path, in ``func`` (``bus_east_out_data`` into
+       ``bus_west_in_data``) and in ``shift`` (``scan_out`` into
+       ``scan_in``). Its flat hold slack is the launching output's hold
+       slack plus the capturing input's, plus one 8 ps uncertainty and the
+       output budget less the input budget, less the neighbours' skew with
+       launch early and capture late: ``scan_out[14]`` of ``u_part_4`` into
+       ``scan_in[14]`` of ``u_part_5`` reads 61.0 = 48.4 + 15.9 + 8 - 11.3
+       in release 1.1. With both ends at their budgets the channel misses by
+       about 3.3 ps, with the split as without it. The table in "Hold
+       budgets" reaches +22.5 ps only through a 17 ps channel buffer. The
+       table point is right (17.9 ps at 5 ps and 2.88 fF, 17.0 ps derated),
+       but the top's 3,370 channel bits are plain wires, the channels have
+       no rows, and the partition's own check adds only the load-dependent
+       part of its driving cell (0.4 ps on ``bus_west_in_data[5]``). The
+       second 8 ps uncertainty is spent by the flat check itself. Flat
+       timing passes today only because every output holds 48.4 ps beyond a
+       0 ps budget (33.4 ps beyond -15 ps), in both modes.
+     - serious
+     - Make the output budget exceed the input budget by the skew: output
+       ``-min`` -30 ps with input ``-min`` 15 ps leaves about +11.7 ps at
+       the budgets. Release 1.1's outputs meet -30 ps with 18.4 ps to
+       spare, so it costs no buffer. Rewrite the table without the buffer
+       and with the measured skew, and the sign-off ports file to match.
+     - sign-off of ``pdm_partition_r12``, port hold at FF in both modes;
+       flat timing of release 1.2 (``make flat-timing-1.2``), partition to
+       partition, ``func`` and ``shift`` at FF
+   * - H2
+     - Ports whose launching registers are the top's, with no output
+       budget: the west end into ``u_part_0``, the east end into
+       ``rsp_east_in`` of ``u_part_5``, the north margin's ``part_rst_n``
+       into each ``core_rst_n``, and the top's ``scan_en`` tree in
+       ``shift``. In release 1.1's flat timing the east end's registers
+       launch 25.1 ps and ``part_rst_n[2]`` 33.6 ps before the capturing
+       flops (the table's 9.5 ps is the top's own estimate). Hold slack
+       there is 48.7 ps (``rsp_data[31]``), 43.0 ps (``core_rst_n`` into
+       ``rst_edge``) and 36.3 ps in ``shift`` (through the scan bypass into
+       ``rst``). The partition's FF view is identical with the split and
+       without it, so the top sees only the delay that the partition stops
+       adding, which can exceed 15 ps because buffers come in steps:
+       ``core_rst_n`` carries a 41.2 ps ``HB4`` where 24.7 ps is needed,
+       and 9.7 ps with the split. ``part_index`` is tied and has no hold
+       check, and ``scan_en`` holds 31.3 ps in the partition with the split.
+     - minor
+     - None in the budgets. The top repairs these paths in the end regions
+       and the north margin, where it has rows. "Hold budgets" should name
+       them apart from the channels rather than count the east end in the
+       channel table. H9 covers ``core_rst_n`` and ``scan_en`` in
+       ``shift``.
+     - sign-off of ``pdm_top_r12``, hold at FF; flat timing of release 1.2,
+       top to partition, ``func`` and ``shift`` at FF
+   * - H3
+     - A scan link in ``shift`` from an ungated flop into one behind the
+       tracker's or the matrix's clock gate. The run record "Partition
+       utilization after the tree and repairs" puts gated flops 10 to 12 ps
+       late, but on release 1.1's partition they arrive 2.1 ps (tracker) and
+       2.8 ps (matrix) after the mean. Its 165 such links have at most
+       7.0 ps of skew and 9.1 ps of slack, and carry 66 buffers. Of all
+       16,252 links, the 11,717 within one leaf carry 10 buffers and the
+       4,519 across leaves 324. Restitched with gated leaves first, a chain
+       keeps no link from ungated to gated: it passes once from gated to
+       ungated, which launches later and is safe for hold, and it starts on
+       a gated flop (H4).
+     - none as stated
+     - No change. Restitching can save at most about 320 buffers. It runs
+       in the clock stage ahead of the hold repair, which then sees the new
+       links.
+     - scan shift simulation of release 1.2 (``make scan-sim-1.2``);
+       sign-off of ``pdm_partition_r12``, hold at FF in ``shift``
+   * - H4
+     - The ends of a chain in ``shift`` with the split. From ``scan_in`` to
+       the first SI the 16 chains hold 29.4 to 40.5 ps, each through the
+       port buffer and one hold buffer (14.4 to 25.5 ps without the split).
+       Restitched, every chain starts on a gated flop, whose clock arrives
+       at up to 137.1 ps against 127.2 to 133.5 ps for today's first flops,
+       up to 9.9 ps later. From the last flop to ``scan_out`` the worst
+       chain holds 33.4 ps at -15 ps and would hold 18.4 ps at -30 ps
+       (H1), without a buffer.
+     - none as stated
+     - None. Both ends lie inside the partition, which repairs them.
+     - sign-off of ``pdm_partition_r12``, port hold at FF in ``shift``
+   * - H5
+     - An SRAM input. The worst are ``wd_in`` of lane 1 at 9.9 ps and of
+       lane 0 at 10.0 ps: the repair stops at its 10 ps margin against the
+       model's flat 50.0 ps, after 18.8 ps of reconvergence credit. The 10%
+       derate acts on the macro's delays alone (``rd_out`` 196.2 ps early
+       against 218 ps typical), never on its hold check, while the ASAP7
+       cells run at 0.72 to 0.76 of their typical delay at FF and 1.41 to
+       1.47 at SS. Release 1.2 leaves these paths as they are, but with no
+       padding anywhere the 10 ps margin is the only cover for a hold time
+       known at TT alone.
+     - minor
+     - Give the macro's hold check the same 10%, by a check derate on its
+       library cell in both partition files that a report is seen to apply
+       to the 50 ps, or repair SRAM inputs to 15 ps. The figures stay
+       estimates.
+     - sign-off of ``pdm_partition_r12``, hold at FF on the SRAM inputs
+       (an estimate)
+   * - H6
+     - Timing on OpenROAD's extraction through DEF. Release 1.1's final DEFs
+       carry the router's patches (61,895 in the partition, 31,216 at the
+       top, the same count in the ECO's DEF as in the final one) and the
+       clock's non-default rule. Both extractions hold the same nets
+       (80,897 and 19,697), and the child session gives the cuts the kit's
+       via resistances, as sign-off does. Couplings, two fifths of the
+       partition's capacitance in the sign-off extraction, are grounded by
+       static timing in sign-off as in the flow.
+     - none as stated
+     - None. The flow gives up only the layout tool's 11.9% and 5.6% of
+       extra capacitance, which was margin that sign-off found again.
+     - the ECO's last extraction against the sign-off run's parasitics
+       (``scripts/compare_spef.py``)
+   * - H7
+     - The partition's views that the top's flow and sign-off read. They
+       come from the stage's own SPEF, which release 1.2 writes from the
+       sign-off extraction, as flat timing reads it. On release 1.1 the
+       flow's FF view, written on the layout tool's extraction, differs from
+       one on the sign-off extraction by -2.1 to +4.6 ps on hold arcs and
+       -3.3 to +4.8 ps on clock-to-output arcs (first table points), so it
+       could be 4.8 ps optimistic for hold across a boundary.
+     - none as stated
+     - None. The change removes a difference that a 10 ps margin at the top
+       could not carry. The views are still written in ``func`` alone
+       (H9).
+     - the partition's view of release 1.2 against one written on the
+       sign-off run's SPEF (``make handoff-1.2``)
+   * - H8
+     - The tolerance of the fitted wire values. ``make
+       extraction-agreement-1.2`` passes a level within 5% and 80% of the
+       sampled nets within 25%. At SS a ``BUFx4`` slows by about 2 ps for
+       each fF, so 25% on a 10 fF net is about 5 ps a stage, half the 10 ps
+       to which power recovery gives setup slack away at global route. The
+       sample also takes the nets of the worst FF hold paths, short nets
+       whose capacitance lies mostly in pins and vias that the estimate
+       cannot hold, and it compares the global-route netlist with the final
+       one without ``--same-pins``. Vias hold 21% of the top's capacitance
+       in the sign-off extraction (179,837 of them at 0.035 fF) and 0.7% of
+       the partition's, so the top's per-layer values absorb them.
+     - minor
+     - Keep the values per level, as the settings do. Hold each level
+       within 3%, and 90% of the nets of the worst setup paths at SS within
+       10%, on nets with the same pins. Report the hold paths' nets without
+       a bar.
+     - ``make extraction-agreement-1.2`` with those bars, seen to fail
+       once on the platform's own values
+   * - H9
+     - The top's hold repair at 10 ps without padding. Of the two reasons
+       that the settings give for 20 ps, the extraction (11 ps on the west
+       branch of the trunk) goes once the ECO extracts as sign-off does. The
+       reference stays: the flow times SS and FF in one session and takes
+       one register near the mean for both, sign-off one for each corner
+       (2.5 ps). Two causes go unnamed. The top reads the partition's
+       ``func`` views in ``shift`` too, where the first hold point of
+       ``core_rst_n`` is 93.6 ps against 85.3 ps in ``func`` (release 1.1's
+       hand-off views) and ``scan_en`` has no arc. Flat timing moves the
+       budgets' reference into a partition (1.4 ps at FF, 12.5 ps on
+       ``scan_in[14]`` in ``shift`` at SS). On release 1.0's top the flow
+       read 21.0 ps and sign-off 19.9 ps, with padding. At 10 ps sign-off
+       keeps about 7.5 ps, but a ``core_rst_n`` path closed at 10 ps on the
+       ``func`` view keeps about 1.7 ps in ``shift``.
+     - minor
+     - Keep 10 ps with the 2.5 ps inside it, and give the partitions'
+       ``core_rst_n`` and ``scan_en`` their ``shift`` arcs: write the flow's
+       views from the worse of both modes, or keep 20 ps on those pins.
+     - sign-off of ``pdm_top_r12``, hold at FF in both modes; flat timing
+       of release 1.2 in ``shift`` at FF, ``part_rst_n`` into each
+       ``core_rst_n``

@@ -20,6 +20,33 @@ Every figure of that ``make signoff`` equals the record of release 1.0
 levels have release 1.0's hashes. Figures that rest on the SRAM's timing or
 power model are estimates (see `SRAM`_).
 
+Release 1.2
+-----------
+
+Release 1.2 is a new layout of both levels with release 1.1's function, and
+the chip's floorplan takes it in release 1.1's place unchanged: the outline,
+every pin's shape, layer and place, the pin order along each edge and the
+ports are those of release 1.1, which the frozen tables of both release 1.2
+sign-off configurations check, and the partitions and SRAMs stand where
+they stood. ``make handoff`` writes its views into ``build/handoff-1.2/``
+with the same file names as before.
+
+What changes for you:
+
+* Replace the GDS, the abstract LEF, the netlist, the SPEF and the timing
+  views of both levels. The abstracts keep their pins and blockages, but the
+  cells inside differ.
+* Take the clock insertion delays of ``core_clk`` and ``reg_clk`` from the
+  new views. Both levels' clock trees were built again, so the latency that
+  the chip's tree must balance against is not release 1.1's.
+* The SPEF of each level is the extraction that the flow itself closed on,
+  which is the sign-off runs' extraction. Release 1.1's flow closed on an
+  extraction that read 11.9% more capacitance in the partition and 5.6% more
+  at the top.
+* The top's port budgets, drivers and loads are unchanged. The partition's
+  hold budgets changed (see the constraints document, "Hold budgets"), but
+  they lie inside the block and reach the chip only through the top's views.
+
 Outline and placement
 ---------------------
 
