@@ -33,6 +33,23 @@ pdm_partition_eco,setup_slack_ns,0.02394
 pdm_partition_eco,synth_cells,67768
 pdm_partition_eco,timed_endpoints,82446
 pdm_partition_eco,wire_length_um,308893
+pdm_partition_r12,bench_cycles,4147
+pdm_partition_r12,bench_steady_end_ns,2504
+pdm_partition_r12,bench_steady_start_ns,1408
+pdm_partition_r12,bench_symbols_per_cycle,12
+pdm_partition_r12,cell_area_um2,11193.9
+pdm_partition_r12,core_area_um2,19579.6
+pdm_partition_r12,die_area_um2,19639.2
+pdm_partition_r12,excepted_endpoints,2012
+pdm_partition_r12,exceptions,7
+pdm_partition_r12,hold_slack_ns,0.008316
+pdm_partition_r12,max_delays_ns,0.714
+pdm_partition_r12,period_ns,0.714
+pdm_partition_r12,power_mw,61.4693
+pdm_partition_r12,setup_slack_ns,0.017082
+pdm_partition_r12,synth_cells,67768
+pdm_partition_r12,timed_endpoints,82446
+pdm_partition_r12,wire_length_um,310076
 pdm_top,bench_cycles,4147
 pdm_top,bench_steady_end_ns,2504
 pdm_top,bench_steady_start_ns,1408
@@ -67,3 +84,4 @@ pdm_top_eco,setup_slack_ns,0.032016
 pdm_top_eco,synth_cells,9907
 pdm_top_eco,timed_endpoints,16979
 pdm_top_eco,wire_length_um,186918
+pdm_top_r12,power_mw,375.319

@@ -246,6 +246,24 @@ note below the table gives how those are read.
      - incremental, none
      - 0
      - 11,360 um2, 62.1%
+   * - 026 G2, release 1.2 (P12, commit ``eb93747``)
+     - partition, release 1.1's netlist, 67,768 cells
+     - final
+     - 17.0 ps (sign-off 17.1 ps, flat 16.4 ps)
+     - 0
+     - 10.1 ps (sign-off 8.3 ps, flat 5.9 ps)
+     - not counted
+     - 0
+     - 11,194 um2, 61.26%
+   * - 026 G2, release 1.2 (P12, commit ``eb93747``)
+     - top
+     - final
+     - 16.1 ps (sign-off 16.2 ps)
+     - 0
+     - 7.9 ps (sign-off 9.0 ps)
+     - not counted
+     - 0
+     - own rows 94.5% with fill
    * - commit ``e4af5f4``, routed
      - partition, 68,205 cells
      - final
