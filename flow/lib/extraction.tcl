@@ -188,6 +188,12 @@ proc report_round {file round figures changes violations} {
 }
 
 # How far setup and hold fall short of their margins, in ps
+# Pins over their slew, capacitance or fanout limit
+proc electrical_violations {} {
+  with_output_to_variable text {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+  return [regexp -all -line {VIOLATED} $text]
+}
+
 proc shortfall {figures setup_margin hold_margin} {
   lassign [dict get $figures all] wns tns hold
   return [expr {max(0.0, $setup_margin - $wns) + max(0.0, $hold_margin - $hold)}]
@@ -210,11 +216,12 @@ proc repair_on_signoff_extraction {setup_margin hold_margin padding {rounds 3}} 
   set figures [scene_figures]
   report_round $report 0 $figures $none 0
   set added 0
+  set electrical [electrical_violations]
   for {set round 1} {$round <= $rounds} {incr round} {
     lassign [dict get $figures all] wns tns hold
     set setup_misses [expr {$wns < $setup_margin}]
     set hold_misses [expr {$hold < $hold_margin}]
-    if {!$setup_misses && !$hold_misses} {
+    if {!$setup_misses && !$hold_misses && $electrical == 0} {
       break
     }
     set start [clock milliseconds]
@@ -222,7 +229,11 @@ proc repair_on_signoff_extraction {setup_margin hold_margin padding {rounds 3}} 
     set before [cell_states]
     global_route -start_incremental
 
-    # Repair on the extracted wires
+    # Repair on the extracted wires. Nets under case analysis, such as
+    # scan_mode at the top, get buffers only from the design repair.
+    if {$electrical > 0} {
+      repair_design
+    }
     if {$setup_misses} {
       repair_timing -setup -setup_margin $setup_margin
     }
@@ -284,13 +295,18 @@ proc repair_on_signoff_extraction {setup_margin hold_margin padding {rounds 3}} 
     set last_gap [shortfall $last $setup_margin $hold_margin]
     set tns [lindex [dict get $figures all] 1]
     set last_tns [lindex [dict get $last all] 1]
-    if {$violations == 0 && ($gap < $last_gap - 0.05 || ($gap <= $last_gap && $tns > $last_tns + 0.05))} {
+    set last_electrical $electrical
+    set electrical [electrical_violations]
+    puts "flow: round $round leaves $electrical pins over their limits, against $last_electrical"
+    if {$violations == 0 && ($gap < $last_gap - 0.05 || ($gap <= $last_gap && $tns > $last_tns + 0.05)
+        || ($electrical < $last_electrical && $gap <= $last_gap + 0.05))} {
       end_design_trial 1
       incr added [expr {[llength [dict get $changes new]] - [llength [dict get $changes removed]]}]
       continue
     }
     end_design_trial 0
     set figures [scene_figures]
+    set electrical $last_electrical
     puts [format "flow: round %d taken back, %.1f ps short of the margins against %.1f ps before it, %d router violations" \
       $round $gap $last_gap $violations]
     puts $report "round $round taken back"
