@@ -539,7 +539,12 @@ timing, scan shift, four-state, level reports, the hold and SLVT goals and
 the IR sum pass. The top's global-route estimate misses its net-by-net
 tolerance and stands in ``signoff/pending``.
 
-Open: the top's ``electrical`` fix and a new top layout; a release run from
+Commit ``39a9405`` adds a design repair to the repair on the sign-off
+extraction. On the top's routed database of ``eb93747`` its first round adds
+three buffers on ``scan_mode`` and leaves no pin over a limit, with setup
+and hold as before.
+
+Open: the whole sign-off of both levels laid out at ``39a9405``; a release run from
 a clean clone and ``make handoff`` of release 1.2; the power goals, which
 four layouts missed (``runs/026-release-1.2-layout.rst``); the earlier
 releases' open items that concern the layout flow.

@@ -84,6 +84,25 @@ Against release 1.1
      - 0.58%
      - 0.43%
 
+Fix
+---
+
+Commit ``39a9405`` makes the repair on the sign-off extraction run
+``repair_design`` in each round while pins are over their slew,
+capacitance or fanout limits, and keep a round that lowers their count.
+Run again on the top's routed database of ``eb93747``:
+
+.. code-block:: text
+
+   flow: round 0 all       setup WNS    16.1 ps  TNS      0.0 ps  hold WNS    -1.9 ps
+   [INFO RSZ-0038] Inserted 3 buffers in 1 nets.
+   flow: round 1 all       setup WNS    16.1 ps  TNS      0.0 ps  hold WNS    10.1 ps
+   flow: round 1 leaves 0 pins over their limits, against 10
+
+The top laid out at ``39a9405`` has not been signed off. The change reaches
+the partition's repair too, where no pin was over a limit; its layout at
+``39a9405`` was not rebuilt and compared with ``eb93747``'s.
+
 Not run
 -------
 

@@ -21,7 +21,16 @@ release 1.1 exactly, in release 1.1's outlines with the same pins and ports.
 It closes the routed stages on the sign-off extraction, splits each
 channel's hold budget between its two ends, stitches the partition's scan
 chains again by clock leaf and drives the partition's clock leaves one size
-down, to recover power. Its layout is that of commit `eb93747`, and the figures below come from the sign-off runs and checks of that layout (run (P12) below). Both levels pass every check of the sign-off command but the power goals, which miss and stand in `signoff/pending`, so the verdicts are SIGNOFF OPEN for `pdm_partition_r12` (28 checks pass, the power goal open) and, for `pdm_top_r12`, a whole run in which every check passed but `electrical`, which fails on the slew of `scan_mode` into the partitions (see Open), with its power, IR, levels and goals judged in a second run once the partition's report stood. A release run from a clean clone and the hand-off views of release 1.2 have not been made yet. The commits, verdicts and figures of every
+down, to recover power. Its layout is that of commit `eb93747`, and the
+figures below come from the sign-off runs and checks of that layout (run
+(P12) below). The partition passes every check of the sign-off command but
+its power goal, which misses and stands in `signoff/pending`: SIGNOFF OPEN,
+28 checks passing. The top's whole run passed every check but `electrical`,
+on the slew of `scan_mode` into the partitions, which commit `39a9405` mends
+in the flow (see Open); its power, IR, levels and goals were judged in a
+second run once the partition's report stood, where the power goal misses
+too. A release run from a clean clone and the hand-off views of release 1.2
+have not been made yet. The commits, verdicts and figures of every
 release are in [Releases](doc/releases.rst).
 
 ## Targets of release 1.2
@@ -35,7 +44,7 @@ timing and power model and are estimates.
 | setup at SS, 0.63 V, 100 C, 5% OCV, 21 ps | met at 714 ps | +17.1 ps (flow +17.0 ps) | +16.2 ps (flow +16.1 ps) | sign-off `slack` (P12) |
 | hold at FF, 5% OCV, 8 ps | met | +8.3 ps (flow +10.1 ps) | +9.0 ps (flow +7.9 ps) | sign-off `slack` (P12) |
 | flat timing of both levels, both modes, SS, FF and TT | met | setup +16.4 ps, hold +5.9 ps | (same run) | `make flat-timing-1.2` (P12) |
-| workload power at TT | goal: 60.53 and 369.4 mW, 5% below release 1.1 | 61.47 mW, -3.5% (release 1.1: 63.72) | 375.32, -3.5% mW for the block (release 1.1: 388.82) | sign-off `power`, `goals` (P12); missed, pending |
+| workload power at TT | goal: 60.53 and 369.4 mW, 5% below release 1.1 | 61.47 mW, -3.5% (release 1.1: 63.72) | 375.32 mW for the block, -3.5% (release 1.1: 388.82) | sign-off `power`, `goals` (P12); missed, pending |
 | hold cells | at most 833 and 1,514, half of release 1.0's | 648 (release 1.0: 1,667) | 1,094 (release 1.0: 3,029) | `make goals-1.2` (P12) |
 | SLVT share of instances | not above release 1.0's 14.2% and 1.63% | 7.1% | 0.3% | `make goals-1.2` (P12) |
 | partition utilization | 62%, 60.5 to 63.5% | 61.26% | | `make level-report-1.2` (P12) |
@@ -65,8 +74,8 @@ Closed:
   studies; full RTL at `LANES = 2` and a self-checking testbench of twelve
   runs with coverage and mutants above their bars;
 - releases 1.0, 1.0.1 and 1.1, each signed off from a clean clone
-  ([Releases](doc/releases.rst)); building them at head gives their final
-  DEFs' recorded hashes, which `make signoff` checks;
+  ([Releases](doc/releases.rst)); building them at `eb93747` gave their
+  final DEFs' recorded hashes, which `make signoff` checks;
 - release 1.2's flow: routed stages timed and repaired on the sign-off
   extraction, global-route wire values fitted to it, the channel hold budget
   split (input 15 ps, output 30 ps) and derived in the constraints document,
@@ -81,13 +90,14 @@ Closed:
 
 Open:
 
-- the top of release 1.2 fails the sign-off command's `electrical` check:
-  `scan_mode` reaches the six partitions unbuffered, with 1.0 ns of slew
-  against 0.32 ns at SS. Release 1.1's flow buffered it in the repair on
-  extracted wires, whose tool command also mends slew and capacitance; the
-  repair on the sign-off extraction that replaced it runs no such pass. The
-  fix is a design repair in each round of that repair, and a new top layout
-  and its whole sign-off run after it;
+- the top of release 1.2 at `eb93747` fails the sign-off command's
+  `electrical` check: `scan_mode` reached the six partitions unbuffered,
+  with 1.0 ns of slew against 0.32 ns at SS, because the repair on the
+  sign-off extraction ran no design repair. Commit `39a9405` adds it: on the
+  top's routed database its first round adds three buffers and leaves no pin
+  over a limit, with setup and hold as before. The top laid out at that
+  commit has not been signed off, and the partition, which the same change
+  touches, has not been rebuilt and compared;
 - the top's DRC check had not ended when this was written, and its whole
   run has no verdict line;
 - the power goals of release 1.2: the partition draws 61.47 mW against
