@@ -99,7 +99,16 @@ Run again on the top's routed database of ``eb93747``:
    flow: round 1 all       setup WNS    16.1 ps  TNS      0.0 ps  hold WNS    10.1 ps
    flow: round 1 leaves 0 pins over their limits, against 10
 
-The top laid out at ``39a9405`` has not been signed off. The change reaches
+The final stage run after it, and the sign-off command's ``electrical``
+check on that layout (``--only electrical``), passed:
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 319 s
+
+That layout is the routed top of ``eb93747`` with the ECO and final stages
+of ``39a9405``; the top laid out from its floorplan at ``39a9405`` has not
+been signed off. The change reaches
 the partition's repair too, where no pin was over a limit; its layout at
 ``39a9405`` was not rebuilt and compared with ``eb93747``'s.
 

@@ -94,10 +94,11 @@ Open:
   `electrical` check: `scan_mode` reached the six partitions unbuffered,
   with 1.0 ns of slew against 0.32 ns at SS, because the repair on the
   sign-off extraction ran no design repair. Commit `39a9405` adds it: on the
-  top's routed database its first round adds three buffers and leaves no pin
-  over a limit, with setup and hold as before. The top laid out at that
-  commit has not been signed off, and the partition, which the same change
-  touches, has not been rebuilt and compared;
+  top's routed database its first round adds three buffers, and the
+  sign-off command's `electrical` check then passes (13 of 13). The top laid
+  out from its floorplan at that commit has not been signed off, and the
+  partition, which the same change touches, has not been rebuilt and
+  compared;
 - the top's DRC check had not ended when this was written, and its whole
   run has no verdict line;
 - the power goals of release 1.2: the partition draws 61.47 mW against
