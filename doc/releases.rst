@@ -542,7 +542,8 @@ tolerance and stands in ``signoff/pending``.
 Commit ``39a9405`` adds a design repair to the repair on the sign-off
 extraction. On the top's routed database of ``eb93747`` its first round adds
 three buffers on ``scan_mode`` and leaves no pin over a limit, with setup
-and hold as before.
+and hold as before, and the sign-off command's ``electrical`` check passes
+on it. The partition built at ``39a9405`` is ``eb93747``'s byte for byte.
 
 Open: the whole sign-off of both levels laid out at ``39a9405``; a release run from
 a clean clone and ``make handoff`` of release 1.2; the power goals, which

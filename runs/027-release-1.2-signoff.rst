@@ -109,8 +109,9 @@ check on that layout (``--only electrical``), passed:
 That layout is the routed top of ``eb93747`` with the ECO and final stages
 of ``39a9405``; the top laid out from its floorplan at ``39a9405`` has not
 been signed off. The change reaches
-the partition's repair too, where no pin was over a limit; its layout at
-``39a9405`` was not rebuilt and compared with ``eb93747``'s.
+the partition's repair too, where no pin was over a limit: the partition
+that CI built from a clean clone of ``39a9405`` has the final DEF of
+``eb93747`` byte for byte (SHA-256 ``1344efe2c92636af...``).
 
 Not run
 -------

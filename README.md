@@ -84,7 +84,8 @@ Closed:
   slack;
 - the review of the budget split and the extraction change through concrete
   cases ([Design review](doc/design_review.rst), "Release 1.2"), and the
-  power breakdown that the changes were chosen from (run record 023);
+  power breakdown that the changes were chosen from (run record "power of
+  release 1.1 by cell class");
 - CI builds release 1.2 through routing at both levels with its early checks
   and equivalence, and runs the source checks of every configuration.
 
@@ -96,9 +97,9 @@ Open:
   sign-off extraction ran no design repair. Commit `39a9405` adds it: on the
   top's routed database its first round adds three buffers, and the
   sign-off command's `electrical` check then passes (13 of 13). The top laid
-  out from its floorplan at that commit has not been signed off, and the
-  partition, which the same change touches, has not been rebuilt and
-  compared;
+  out from its floorplan at that commit has not been signed off. The
+  partition that CI built at that commit is byte for byte the one signed
+  off (final DEF SHA-256 `1344efe2c92636af...`);
 - the top's DRC check had not ended when this was written, and its whole
   run has no verdict line;
 - the power goals of release 1.2: the partition draws 61.47 mW against
