@@ -147,8 +147,9 @@ scripts' own cases, synthesis, release 1.2's layout through detailed routing
 to GDS, its early sign-off checks and the equivalence of both final
 netlists. Every part runs at a fixed thread count (the `CI_*` variables of
 the Makefile), and synthesis and layout keep those of `make signoff`.
-On a clean clone of commit `7971ae2`, with other runs beside it, CI passed
-in 28 minutes.
+On a clean clone of commit `39a9405`, with other runs beside it, CI passed
+in 30 minutes (28 minutes on `7971ae2`); the later commits change documents
+only.
 
 For your own builds, make `build/` a link to a folder of your choice (for
 example under /var/cache); every stage then reruns only when the content of
