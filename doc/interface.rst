@@ -209,8 +209,14 @@ The full arithmetic is in the plan and in the reference model
 4. The phase estimator of each lane and polarization sums the fourth powers of
    the inner-ring and outer-ring symbols in a window of ``2N+1`` cycles
    centred on the symbol, adds the other polarization's sum weighted by
-   ``W/16``, and takes a quarter of its angle. The estimate is unwrapped in
-   quarter turns against the previous one and removed from the symbol.
+   ``W/16``, and takes a quarter of its angle. The other sum is first turned
+   by the static phase difference between the two sums, which the lane
+   measures once a block on the window centred on the block's first symbol.
+   That window is never coupled, and nothing is coupled before the first
+   measurement after reset or while ``W`` is 0. The estimate is unwrapped
+   in quarter turns against the previous one and removed from the symbol.
+   The lane document ("Phase estimator" and "Alignment") gives the
+   arithmetic bit for bit.
 
 After reset the normal is the unit vector that gives the identity matrix, and
 block 0 is rotated by the matrix estimated from block 0.
@@ -226,16 +232,22 @@ The register port is a four-phase handshake on ``reg_clk``.
    ``csr_rdata`` is valid while ``csr_ack`` is high. ``csr_rdata`` is zero
    while ``csr_ack`` is low.
 3. You lower ``csr_req``. The block lowers ``csr_ack`` after it has seen
-   ``csr_req`` low.
+   ``csr_req`` low. A ``core_clk`` reset does not lower it earlier, and only
+   a ``reg_clk`` reset does.
 4. You may raise ``csr_req`` again once ``csr_ack`` is low.
 
 Exactly one access is in progress at a time, and the block performs accesses
-in the order in which they are requested. An access is complete, with all its
+in the order in which they are requested. The ``core_clk`` side begins an
+access at the third or fourth rising edge of ``core_clk`` after the rising
+edge of ``reg_clk`` that takes the request. That is the first ``reg_clk``
+edge that samples ``csr_req`` high once the previous access has returned to
+zero on both sides. An access is complete, with all its
 effects in place in the ``core_clk`` domain, when ``csr_ack`` rises. A read
 returns the value after every earlier access. A typical access takes about
 eight ``reg_clk`` cycles. A write of ``COMMIT`` takes until the output
 crossbar has switched: up to one block and ``TOTAL_LAT`` more ``core_clk``
-cycles, about 215 ns at 1.4 GHz, plus the handshake, so allow 300 ns.
+cycles, 64 + 258 = 322 cycles or about 230 ns at 1.4 GHz, plus the
+handshake, so allow 300 ns.
 
 Register map
 ------------
@@ -372,8 +384,10 @@ changes the crossbar maps or measures the output with a fixed rotation.
   normal.
 * While ``HOLD`` is 1, a block boundary at which no update has reached the
   normal since the previous snapshot starts no new matrix, and the matrix unit
-  keeps the one it has. So every block after the first held one is rotated by
-  exactly the same matrix. Turning a matrix of the same normal to the previous
+  keeps the one it has. An update here is any valid symbol with ``s0`` not 0
+  that entered the tracker while ``HOLD`` was 0, even one whose update is
+  zero. So every block after the first held one is rotated by exactly the
+  same matrix. Turning a matrix of the same normal to the previous
   one again can change its last bit from block to block, which a fixed
   rotation must not do. ``HOLD`` is read at the edge at which the block's
   first symbol reaches the normal.
@@ -436,15 +450,13 @@ Resets
 
 ``core_rst_n`` and ``reg_rst_n`` are asynchronous at the pins and active low.
 Each is synchronized in its own clock domain. Hold each low for at least four
-cycles of its clock.
+cycles of its clock, and assert both at power-on.
 
 A reset of ``core_clk`` alone clears every register of the data path and of
 the register map to its reset value, empties the pipelines and the
 configuration chain, and restarts the block count. ``dmp_valid`` is low and
 ``dmp_data`` is zero from the eleventh edge after ``core_rst_n`` falls until the
-first output of the new block 0. While the ``core_clk`` domain is in reset,
-``csr_ack`` stays low and a request waits. A request that is held across the
-reset is performed once, after it.
+first output of the new block 0.
 
 Each reset passes two synchronizer stages and one register before it acts, so
 the logic behind it is in reset from the fourth rising edge of its clock after
@@ -461,6 +473,61 @@ returned. The first request after the reset ends is performed as usual.
 No access is lost, repeated or invented by a reset of one domain alone: every
 acknowledged access was performed exactly once, and no access is performed that
 was not requested.
+
+Register access at a ``core_clk`` reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ``core_clk`` side begins no access while its domain is in reset. The
+reset clears whatever an earlier access wrote, including maps that a
+``COMMIT`` switched, and it empties the configuration and response chains.
+An access counts as performed before the reset when the ``core_clk`` side
+has taken its step before the edge at which the reset acts:
+
+* a read or write of a west register (region 0) other than ``COMMIT`` is
+  performed as it begins;
+* a write to a partition or to the east end is performed as it is sent down
+  the configuration chain, whether or not it reaches its register before the
+  reset does;
+* a ``COMMIT`` is performed as it arms the input crossbar, whether or not
+  either crossbar has switched;
+* a read of a partition or of the east end is performed when its value
+  returns to the west end on the response chain.
+
+An access performed before the reset is acknowledged once and never performed
+again. Every other request is held and performed once, after the reset. The
+outcome depends only on how far the access had come when the reset acted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - access when the reset acts
+     - outcome
+   * - acknowledged, with ``csr_req`` still high
+     - ``csr_ack`` and ``csr_rdata`` stay until you lower ``csr_req``, as in
+       step 3 of the handshake
+   * - performed, and its answer has reached the west end, but ``csr_ack``
+       is still low (every west access, and a partition or east end access
+       whose response has returned)
+     - ``csr_ack`` rises no later than the fourth rising edge of ``reg_clk``
+       after the reset acts, with the value read before the reset (0 for a
+       write)
+   * - a write to a partition or to the east end, or a ``COMMIT``, begun
+       but not yet answered
+     - ``csr_ack`` rises after ``core_rst_n`` rises, no later than 12
+       ``reg_clk`` cycles after it, with ``csr_rdata`` at 0
+   * - a read of a partition or of the east end whose value has not
+       returned, a request not yet begun, or a request raised during the
+       reset
+     - performed after the reset, as a request raised in the cycle in which
+       the reset ends, with the value after the reset
+
+A ``COMMIT`` that the reset cuts after the input crossbar has switched, or
+after both crossbars have switched while the response is still on its way, is
+therefore acknowledged once after the reset. No second commit is made, and
+both crossbars use the reset maps from the new block 0. While ``core_rst_n``
+is low, ``csr_ack`` rises only for an access performed before the reset acted,
+and no later than the fourth rising edge of ``reg_clk`` after it acted.
+``csr_rdata`` under ``csr_ack`` is always a value that the register held.
 
 Partition ports
 ---------------
@@ -681,8 +748,8 @@ Constants
      - 8
      - edges from ``e0`` to the first symbol of block 0
    * - ``PART_LAT``
-     - see ``rtl/pdm_pkg.sv``
+     - 245, at both values of ``LANES``
      - edges from the partition's west register to its east register
    * - ``TOTAL_LAT``
-     - ``PART_LAT + 13``
+     - ``PART_LAT + 13`` = 258
      - edges from ``chn_`` to ``dmp_``

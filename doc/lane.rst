@@ -63,12 +63,16 @@ then hold that symbol, or values computed from it, at the following edges.
      - ``m + MTX_LATCH + 3``
    * - fourth power
      - ``m + MTX_LATCH + 8``
-   * - window sum of the symbol's own window
+   * - window sum of the symbol's own window, the window's alignment
      - ``m + MTX_LATCH + 17``
+   * - aligned Y sum ``R``
+     - ``m + MTX_LATCH + 18``
    * - coupled sum, normalized sum
      - ``m + MTX_LATCH + 19``, ``+ 21``
    * - angle, unwrapped phase
      - ``m + MTX_LATCH + 31``, ``+ 33``
+   * - measured error, step, ``delta``, alignment registers
+     - ``m + MTX_LATCH + 32``, ``+ 33``, ``+ 34``, ``+ 35``
    * - ``out_valid``, ``out_sym``
      - ``m + LANE_LAT``
 
@@ -137,8 +141,12 @@ The estimator follows the joint-polarization structure of Polarization
 coupled carrier phase estimation for coherent polarization multiplexed QPSK
 with OOK-neighbours, Section 2 and Fig. 1, which forms a Viterbi-Viterbi
 fourth-power estimate in each polarization and adds the other
-polarization's sum at a weight. Only the inner and outer rings of 16QAM are QPSK-like, so only they
-contribute. Each polarization is processed as follows, with ``re`` and
+polarization's sum at a weight. Only the inner and outer rings of 16QAM are
+QPSK-like, so only they contribute. The two rotated outputs share the
+carrier phase but keep a static phase difference, because the Stokes normal
+does not fix the phase between the rows of the matrix. The Y sum is
+therefore turned into the frame of the X sum before the two are added (see
+`Alignment`_). Each polarization is processed as follows, with ``re`` and
 ``im`` the rotated parts.
 
 .. list-table::
@@ -160,9 +168,14 @@ contribute. Each polarization is processed as follows, with ``re`` and
      - ``S(c)`` is the sum of ``p`` over the cycles ``c - N`` to ``c + N``,
        with ``p = 0`` before the first and after the last cycle.
      - 16 bits
+   * - alignment
+     - ``R = (yr Ur + yi Ui, yi Ur - yr Ui)`` with ``yr = Sy_re >> 3``,
+       ``yi = Sy_im >> 3`` and the window's turn vector ``U``, or
+       ``R = Sy`` for a window that is not coupled
+     - 16 bits
    * - coupling
-     - ``Sx' = Sx + ((W Sy) >> 4)`` and ``Sy' = Sy + ((W Sx) >> 4)``, where a
-       weight above 16 counts as 16
+     - ``Sx' = Sx + ((W R) >> 4)`` and ``Sy' = R + ((W Sx) >> 4)``, with the
+       window's weight ``W``
      - 17 bits
    * - normalization
      - Both parts of ``S'`` are multiplied by ``2^9`` and shifted right by
@@ -171,14 +184,15 @@ contribute. Each polarization is processed as follows, with ``re`` and
        when ``a | b`` is at most 1.
      - 11 bits
    * - vectoring
-     - ten CORDIC steps, below, giving ``t``
+     - ten CORDIC steps, below, giving ``t``. Y starts from ``t = 256 a``
+       instead of 0, with the window's index ``a``.
      - 13 bits, ``t`` modulo ``2^14``
    * - phase
      - ``phi`` is ``t XOR 2^13`` read as a signed 14-bit number.
      - 16 bits
    * - unwrap
-     - If the centre symbol is valid and ``S'`` is not zero,
-       ``k = ((u - phi + 2^13) mod 2^16) >> 14`` and
+     - If the centre symbol is valid, ``S'`` is not zero and the window is
+       not skipped, ``k = ((u - phi + 2^13) mod 2^16) >> 14`` and
        ``u = (phi + k 2^14) mod 2^16``. Otherwise ``u`` holds.
      - 16 bits
    * - derotation
@@ -194,7 +208,7 @@ uses the values from before it.
 
 .. code-block:: text
 
-   if x < 0 then (x, y, t) = (~x, ~y, 2^13) else t = 0
+   if x < 0 then (x, y, t) = (~x, ~y, t + 2^13)
    for i = 0 to 9
      if y >= 0 then (x, y, t) = (x + (y >> i), y - (x >> i), t + A14[i])
      else           (x, y, t) = (x - (y >> i), y + (x >> i), t - A14[i])
@@ -229,7 +243,8 @@ more bits makes an outer symbol weigh ``(900 / 800)^2``, about 1.27 times an
 inner one. A symbol beyond 16384 belongs to no ring, and that limit keeps
 ``u`` within 10 bits.
 
-``t`` is ``arg(S')`` with a full turn of ``2^14``. Adding half a turn gives
+``t`` is ``arg(S')`` with a full turn of ``2^14``, and for Y the index
+``a`` turns it back into Y's own frame. Adding half a turn gives
 ``arg(-S')``, which removes the pi/4 offset of 16QAM, and a quarter of that
 angle in units of ``2^-16`` turn is the same integer. A clean symbol with no
 phase error therefore gives ``phi = 0``. The estimate repeats every quarter
@@ -254,18 +269,122 @@ The window is a line of 16 running totals of ``p`` modulo ``2^16``, and
 The latency does not depend on ``N``, and a change of ``N`` or an upset of a
 total affects only the windows that contain it.
 
+Alignment
+~~~~~~~~~
+
+The register ``delta`` (14 bits, a full turn of ``2^14`` as for ``t``)
+holds the estimated ``arg(Sy) - arg(Sx)`` of the fourth-power sums. It is
+measured on sums that are not coupled, because once both coupled sums
+contain the other polarization at a high weight their angles differ by the
+alignment alone and carry no information about the true difference.
+
+A measurement is made on the window centred on the first cycle of a block
+(the cycle with ``in_start``). That window is never coupled, whatever the
+other settings. If its centre symbol is valid and both of its sums are not
+zero, the vectoring gives ``t(Sx)`` and ``t(Sy)`` with ``a = 0``. With ``e``
+equal to ``(t(Sy) - t(Sx) - delta) mod 2^14`` read as a signed 14-bit
+number, the first such measurement after reset sets ``delta = e`` (which is
+the difference itself, since ``delta`` is still 0) and ``locked = 1``. Each
+later one sets ``delta = (delta + (e >> 4)) mod 2^14``.
+
+From ``delta`` the estimator derives the index
+``a = ((delta + 128) >> 8) mod 64``, the difference rounded to 1/64 turn, and
+the turn vector ``U = (Ur, Ui) = (round(7 cos(2 pi a / 64)), round(7 sin(2 pi
+a / 64)))``. With ``a = 16 q + k`` and ``C(k)`` from the table below, ``U`` is
+``(C(k), C(16 - k))``, ``(-C(16 - k), C(k))``, ``(-C(k), -C(16 - k))`` or
+``(C(16 - k), -C(k))`` for ``q = 0``, 1, 2 or 3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``k``
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+     - 9
+     - 10
+     - 11
+     - 12
+     - 13
+     - 14
+     - 15
+     - 16
+   * - ``C(k)``
+     - 7
+     - 7
+     - 7
+     - 7
+     - 6
+     - 6
+     - 6
+     - 5
+     - 5
+     - 4
+     - 4
+     - 3
+     - 3
+     - 2
+     - 1
+     - 1
+     - 0
+
+Every window takes its own ``U``, ``a`` and weight on the edge at which its
+sums are registered (``m + MTX_LATCH + 17`` for the symbol at its centre).
+The window is coupled with ``U``, ``a`` and the registered ``W`` (a weight
+above 16 counts as 16) when the lock seen by the windows is set before that
+edge, its centre cycle is not the first of a block and ``W`` is not 0.
+Otherwise the window is not coupled: it takes ``R = Sy``, ``a = 0`` and
+weight 0, so that ``Sx' = Sx``, ``Sy' = Sy`` and ``t`` is the plain angle of
+each sum. Without a measurement, or at ``W = 0``, the estimator therefore
+couples nothing, and its outputs are those of plain fourth-power estimation
+in each polarization.
+
+The unwrap skips the window centred on the first cycle of a block when, at
+the edge at which that window's angles are registered, the lock seen by the
+windows is set and ``W`` is not 0. The symbol is then derotated by the phase
+of the cycle before, so that a lone uncoupled estimate never enters the
+unwrapped phase while the other windows are coupled. The lock cannot change
+while such a window is in flight, because it changes only 35 edges after a
+measurement and measurements are a block apart.
+
+The ``U`` that turned a window's Y sum and the ``a`` that its vectoring adds
+back travel with the window, so a change of ``delta`` never splits a window.
+For a measurement on the window centred on the symbol taken at edge ``m``,
+``e`` is registered at ``m + MTX_LATCH + 32``, the step (``e`` or ``e >> 4``)
+at ``+ 33``, ``delta`` and ``locked`` at ``+ 34``, and ``a``, ``U`` and the
+lock seen by the windows at ``+ 35``. The window centred on the cycle 19 or
+more cycles later is the first to use them, and every earlier window uses
+the alignment from before.
+
+The sum is shifted right by 3 before it is turned, which keeps the four
+products small, and ``|U|`` lies between 6.4 and 7.3, so ``R`` is the
+turned sum scaled by about 7/8. Every fourth power ``p`` is below 2048 in
+magnitude, so ``|Sy >> 3|`` stays below 3,845 and ``|R|`` below 28,000,
+which fits 16 bits. The angle of ``U`` lies within 4.1 degrees of ``a`` and ``a``
+within 1/128 turn (2.8 degrees) of ``delta``, so the two sums are aligned to
+within 6.9 degrees in the fourth-power domain, 1.7 degrees of carrier phase.
+A coupled estimate is pulled by a part of that, about half where both sums
+are equal at ``W = 16``.
+
 Settings and reset
 ~~~~~~~~~~~~~~~~~~
 
 ``cpe_half`` and ``cpe_weight`` are registered at the lane's input, where a
 weight above 16 becomes 16. A new ``N`` is used, whole, by every window sum
 formed from the second edge after the register changed, and a new ``W`` by
-every coupling from the same edge. The window needs no flush, since it
-selects running totals and holds no partial sums.
+every window whose sums are registered from the same edge. The window needs
+no flush, since it selects running totals and holds no partial sums.
 
-``rst`` clears the flags, the SRAM phase and address, the running totals and
-the unwrap state (to 0), and sets the matrix to the identity. The other data
-registers are not reset. The delay line releases only zeros for
+``rst`` clears the flags, the SRAM phase and address, the running totals,
+the unwrap state (to 0), ``delta``, ``locked`` and the alignment registers,
+and sets the matrix to the identity. The coupling is therefore off until the
+first measurement after reset. The other data registers are not reset. The delay line releases only zeros for
 ``MTX_LATCH - 1`` edges after a reset, which flushes them before the first valid
 symbol arrives. ``out_sym`` is zero for every invalid cycle from ``LANE_LAT``
 edges after the end of a reset. Before that its value is undefined.
@@ -313,11 +432,19 @@ bursts of 5 to 30.
      - 3
      - 12
      - 14, reset 40 cycles before the end, then 10
-     - 981
+     - 958
+   * - ``row_difference``
+     - 4
+     - 16
+     - 40, Y turned by 45 degrees against X
+     - 1898
 
-All 6019 checks pass. ``mid_reset`` asserts ``rst`` with outputs in flight.
+All 7894 checks pass. ``mid_reset`` asserts ``rst`` with outputs in flight.
 The outputs due at or after the first reset edge must not appear, and the
 lane must then process a new block 0 as after power-up.
+In ``row_difference`` the Y symbols are sent turned by 45 degrees against X,
+so that the two outputs of the lane keep that phase difference, as in plain
+birefringence.
 
 Phase tracking
 ~~~~~~~~~~~~~~
@@ -334,26 +461,71 @@ following with ``python3 model/study_phase.py``.
    symbols per run 12800, N = 4, W = 8, offset in turns per symbol
    symbol error rates of both polarizations without and with derotation
    offset     SNR dB  turns   slips  rms rad  SER before SER after
-   0          18      0.0     0      0.0584   4.30e-04   3.59e-03
-   0          22      0.0     0      0.0318   0.00e+00   0.00e+00
-   0.0005     18      6.4     0      0.0586   8.58e-01   3.32e-03
-   0.0005     22      6.4     0      0.0325   8.57e-01   0.00e+00
-   0.001      18      12.8    0      0.0598   8.62e-01   3.98e-03
-   0.001      22      12.8    0      0.0328   8.61e-01   0.00e+00
-   0.002      18      25.6    0      0.0606   8.60e-01   3.67e-03
-   0.002      22      25.6    0      0.0344   8.60e-01   0.00e+00
-   0.005      18      64.0    0      0.0654   8.60e-01   4.73e-03
-   0.005      22      64.0    0      0.0411   8.58e-01   0.00e+00
-   0.01       18      128.0   1700   0.0905   8.58e-01   6.35e-01
-   0.01       22      128.0   0      0.0630   8.58e-01   3.52e-04
+   0          18      0.0     0      0.0593   4.30e-04   3.20e-03
+   0          22      0.0     0      0.0327   0.00e+00   0.00e+00
+   0.0005     18      6.4     1      0.0602   8.58e-01   1.89e-01
+   0.0005     22      6.4     0      0.0334   8.57e-01   0.00e+00
+   0.001      18      12.8    0      0.0605   8.62e-01   4.38e-03
+   0.001      22      12.8    0      0.0331   8.61e-01   0.00e+00
+   0.002      18      25.6    0      0.0621   8.60e-01   4.22e-03
+   0.002      22      25.6    0      0.0353   8.60e-01   0.00e+00
+   0.005      18      64.0    0      0.0669   8.60e-01   4.77e-03
+   0.005      22      64.0    0      0.0421   8.58e-01   3.91e-05
+   0.01       18      128.0   1542   0.0920   8.58e-01   4.72e-01
+   0.01       22      128.0   0      0.0645   8.58e-01   3.91e-04
    estimate against arg(-S)/4: worst 1.88 mrad, rms 0.41 mrad
    derotation against exact rotation: worst 1.10 LSB, rms 0.42 LSB
 
 The estimator follows offsets up to 0.005 turn per symbol (7 MHz at
-1.4 GBd) through 64 turns without a slip. At 0.01 turn per symbol and 18 dB
-it slips. With no offset at 18 dB the symbol error rate rises from
-``4.3e-4`` to ``3.6e-3``, which is the cost of the estimate's phase noise with
-a window of nine symbols.
+1.4 GBd) through 64 turns. At 18 dB a slip can occur at any offset, as it
+does once at 0.0005 turn per symbol in this run, and the polarization that
+slipped is then decided a quarter turn off for the rest of the run. At 0.01
+turn per symbol and 18 dB it slips often. With no offset at 18 dB the symbol
+error rate rises from ``4.3e-4`` to ``3.2e-3``, which is the cost of the
+estimate's phase noise with a window of nine symbols.
+
+``model/study_coupling.py`` checks the coupling where the two outputs keep a
+phase difference. It feeds the lane with the matrix that the matrix unit
+derives from the channel's own Stokes normal, as after the tracker has
+converged, so the outputs keep the phase difference that the rows of that
+matrix leave. The symbols are clean 16QAM, and the error rate is counted over
+20 blocks from the first cycle at which the windows of both polarizations
+hold a ring symbol, against the sent polarization and quarter turn that fit
+best. You get the following with ``python3 model/study_coupling.py``.
+
+.. code-block:: text
+
+   clean 16QAM, 20 blocks, N = 4, matrix of the channel's own normal
+   symbol error rate of X through diag(1, exp(j a)), offset 0.001 turn per symbol
+   a deg    W = 0      W = 4      W = 8      W = 16
+   22.5     0.0000     0.0000     0.0000     0.0000
+   33.75    0.0000     0.0000     0.0000     0.0000
+   45       0.0000     0.0000     0.0000     0.0000
+   diag(1, exp(j k pi/16)), k = -16 to 16, W = 8 and 16: worst rate 0.0000
+   20 random unitary channels, offsets 0.0003 to 0.0018 turn per symbol
+   W    channels with errors worst rate of either polarization
+   0    0                    0.0000
+   1    0                    0.0000
+   2    0                    0.0000
+   3    0                    0.0000
+   4    0                    0.0000
+   5    0                    0.0000
+   6    0                    0.0000
+   7    0                    0.0000
+   8    0                    0.0000
+   9    0                    0.0000
+   10   0                    0.0000
+   11   0                    0.0000
+   12   0                    0.0000
+   13   0                    0.0000
+   14   0                    0.0000
+   15   0                    0.0000
+   16   0                    0.0000
+
+No channel gives a symbol error at any weight, as at ``W = 0``. The
+measurement gain of 1/16 keeps most of the noise of ``delta`` out of the
+estimate, and ``delta`` still follows a change of the rows' phase difference
+with a time constant of 16 blocks.
 
 Lane size
 ~~~~~~~~~
@@ -407,3 +579,29 @@ are those of the first pipeline, whose Booth decoding, normalization and first
 derotation step missed 714 ps by up to 250 ps in the partition's synthesis.
 Each of these got a register stage of its own, high fan-out registers got
 copies, and wide sums were split, which added about 600 registers to a lane.
+
+The table does not include the alignment of the coupling. Two trial
+syntheses of ``pdm_lane`` with the same settings (the SS RVT and LVT
+libraries, the SRAM as its macro, 714 ps, the approved list applied) give
+the following, so the alignment costs 723 cells per lane, 93 of them
+registers, and 2.4% of the lane's cell area.
+
+.. list-table::
+   :header-rows: 1
+
+   * - lane
+     - cells
+     - registers
+     - cell area
+   * - without the alignment
+     - 24,366
+     - 6,290
+     - 3,912
+   * - with the alignment
+     - 25,089
+     - 6,383
+     - 4,006
+
+The turn of the Y sum shares its stage with the coupling's weighting, so
+the alignment adds no latency. Its slowest path, into the coupled sum, has
+2.5 ps of slack in this estimate before any repair.

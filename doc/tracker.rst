@@ -361,6 +361,9 @@ point. ``|n|`` stays between 0.82 and 1.57, well inside the saturation
 limit, so the saturation never acted in either run. The worst row phase error of 1.04 degrees occurs between
 random, unrelated normals, where the inner product is small. Between the
 blocks of a tracked channel the rows stay within 0.06 degrees.
+The coefficient error of 0.98 LSB is the worst of the study's 3,000 random
+normals. It is a measured figure, not a bound on every matrix that the unit
+can produce.
 
 Verification
 ~~~~~~~~~~~~
