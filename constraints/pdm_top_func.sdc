@@ -83,8 +83,10 @@ set_max_delay -ignore_clock_latency 714 -from [get_clocks reg_clk] -to [get_cloc
 # The synchronizers on the core_clk side take any arrival, so these paths have no hold requirement.
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks core_clk]
 
-# The acknowledge, reset state and read data return to reg_clk through synchronizers and held registers.
-# They are bounded to one core_clk period, far inside the two reg_clk edges that the synchronizer takes.
+# The acknowledge and reset state return to reg_clk through synchronizers. The read data is loaded with the
+# rising acknowledge and held until the next access, through a core_clk reset as well, and reg_clk takes it only
+# on its synchronized acknowledge. Every path is bounded to one core_clk period, far inside the two reg_clk edges
+# that the synchronizer takes.
 set_max_delay -ignore_clock_latency 714 -from [get_clocks core_clk] -to [get_clocks reg_clk]
 
 # The synchronizers on the reg_clk side take any arrival, so these paths have no hold requirement.

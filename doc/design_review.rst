@@ -27,12 +27,18 @@ name. No case is left uncovered.
      - A toggle handshake loses its state on a reset of one domain. A
        ``core_rst_n`` pulse after a write makes the next read return stale
        data without being performed, or an idle port replays the last write.
+       A ``core_rst_n`` reset that clears the acknowledge of an access already
+       performed makes ``csr_ack`` rise with a cleared ``csr_rdata``, or makes
+       a ``COMMIT`` whose crossbars have switched run a second time.
      - serious
      - Four-phase level handshake with held address and data. Each domain
-       sees the other's reset state through a synchronizer, either reset
-       clears both sides, and ``csr_ack`` stays low while either domain is in
-       reset.
-     - runs ``core_reset`` and ``reg_reset``
+       sees the other's reset state through a synchronizer. The access state,
+       the acknowledge level and its data have no ``core_clk`` reset, so an
+       access performed before a ``core_clk`` reset is acknowledged once with
+       its own data and never performed again, and a request not yet begun
+       waits for the end of the reset. A ``reg_clk`` reset clears the port and
+       drops the answer of the access in progress.
+     - runs ``core_reset``, ``core_reset_access`` and ``reg_reset``
    * - R2
      - ``scan_en`` registered inside the partitions makes their flops leave
        shift one cycle after the top's, so every capture is wrong.

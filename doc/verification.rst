@@ -30,8 +30,9 @@ one test by hand from the project's root::
 ``reg_clk`` runs at 5 ns and starts 1.3 ns after ``core_clk``. The ratio of
 the two periods is not an integer, so the phase between the clocks drifts by
 about 2 ps per ``reg_clk`` cycle. Every run has a watchdog of 60 us of
-simulated time and keeps ``scan_en`` and ``scan_in`` at 0. Only run
-``test_mode`` sets ``scan_mode``.
+simulated time, 150 us where it contains ``core_reset_access``, and keeps
+``scan_en`` and ``scan_in`` at 0. Only run ``test_mode`` sets
+``scan_mode``.
 
 The vectors of the bit-exact runs are generated, together with their
 expected outputs, by::
@@ -139,13 +140,25 @@ The testbench keeps a model of every register and compares each read with
 it. It follows the four-phase handshake and checks the port in every
 ``reg_clk`` cycle once both resets have been released at power-on:
 
-* ``csr_rdata`` is zero while ``csr_ack`` is low.
+* ``csr_rdata`` is zero while ``csr_ack`` is low, and it does not change
+  while ``csr_ack`` stays high.
 * ``csr_ack`` never rises without a request.
 * ``csr_ack`` is low from the third ``reg_clk`` cycle of a ``reg_rst_n``
-  reset on. It does not rise from the fourth ``reg_clk`` cycle of a
-  ``core_rst_n`` reset on, and it is low from the fifth. The grace covers
-  the synchronizers.
+  reset on. Outside a ``reg_rst_n`` reset it falls only after a rising edge
+  of ``reg_clk`` has sampled ``csr_req`` low, so a ``core_rst_n`` reset does
+  not lower it.
+* While ``core_rst_n`` is low, ``csr_ack`` rises no later than the fourth
+  rising edge of ``reg_clk`` after the reset acts, which is the fourth rising
+  edge of ``core_clk`` after the pin falls.
 * Every access is acknowledged within 400 ``reg_clk`` cycles.
+
+Where a test cuts an access with ``core_rst_n``, it works out from the
+interface whether the access began before the reset acted. The
+``core_clk`` side begins it at the third or fourth ``core_clk`` edge after
+the ``reg_clk`` edge that first samples the request, so an access is taken
+as begun before the reset when the later of the two comes before the edge at
+which the reset acts, as begun after it when the earlier one does not, and
+as either otherwise.
 
 A ``reg_rst_n`` reset also resets the testbench's side of the port, so the
 request in progress is dropped. ``core_rst_n`` does not, and the request is
@@ -241,9 +254,10 @@ Runs
        the reset, while ``csr_ack`` is high and the request is still held,
        and while a ``COMMIT`` waits for the output crossbar. Maps committed
        before a reset must be gone after it, a held write must be performed
-       once on the reset registers, a held read must return the reset
-       value, and an acknowledged write must not be performed again after
-       the reset.
+       once, before the reset if it began before the reset acted (the
+       reset then clears it) and on the reset registers otherwise, a held
+       read must return the reset value, and an acknowledged write must not
+       be performed again after the reset.
      - R1
    * - ``reg_reset``
      - bit-exact and registers
@@ -263,6 +277,55 @@ Runs
        ``core_rst_n`` in test mode. The written register must be back at
        its reset value and traffic must flow again.
      - none
+   * - ``rotated_16qam``
+     - bit-exact
+     - Clean 16QAM (levels -60, -20, 20 and 60, no noise) for 20 blocks with
+       ``chn_valid`` high and every register at reset (``E`` = 4, ``N`` = 4,
+       ``W`` = 8). Partition 0 gets the Jones matrix diag(1, exp(j pi/4)), Y
+       turned by 45 degrees against X, with carrier offsets of +0.001 and
+       -0.001 turn a symbol. The other partitions get random unitary
+       rotations with free phases and offsets of 0.0003 to 0.0018 turn a
+       symbol. Their polarization angle stays within 0.1 rad of the identity
+       or of a swap, because the tracker needs about 100 blocks at ``E`` = 4
+       to undo an arbitrary rotation from its reset normal. The generator
+       decides every output of the model from the second block of traffic on,
+       takes the better order of the polarizations and the best quarter turn
+       of each, and stops with an error on any symbol error. The same channel
+       must give none at ``W`` = 0 either.
+     - none
+   * - ``rotated_16qam_w16``
+     - bit-exact
+     - As ``rotated_16qam`` with other random rotations and offsets, and
+       ``W`` = 16 written to every ``CPE_LANEn``.
+     - none
+   * - ``core_reset_access``
+     - registers and steering
+     - ``core_rst_n`` cuts one access per trial, with ``chn_valid`` high
+       throughout, 211 trials in all. 56 reads of ``IN_MAP_LO`` (reset value
+       0x7654_3210) with the pin low 1 to 28 ``core_clk`` cycles after
+       ``csr_req`` rose, for 8 or 40 cycles. 127 ``COMMIT`` writes that send
+       outputs 0 to 5 to slot 15, raised at a fixed distance from a block
+       start, with the pin low for 12 cycles from 250 to 360 cycles after
+       ``csr_req`` rose (in steps of one, across the switch of both crossbars,
+       the response and the acknowledge) and from 12 to 72 cycles (in steps
+       of four, while the commit waits for a block start). 28 writes and
+       reads of ``IN_MAP_LO`` acknowledged and held while the pin falls 0 to
+       13 cycles later, for 8 or 40 cycles. Each trial is judged by the
+       outcome that the interface gives for how far the access had come:
+       ``csr_ack`` once, in its window after the reset acts or after the pin
+       rises, with the value read before the reset or 0, a held
+       acknowledge kept with its data until ``csr_req`` falls, no second
+       commit, the reset maps active afterwards and in the outputs from the
+       new block 0, and a held write not performed again. The run prints
+       each trial and the count of failed trials.
+     - R1
+
+The sign-off command allows twelve runs, so the design files pair four
+tests with the test after which they run from power-on
+(``+test=FIRST +then=SECOND``, see Release 1.1): ``regs`` with
+``test_mode``, ``swap`` with ``reg_reset``, ``core_reset`` with
+``core_reset_access`` and ``rotated_16qam`` with ``rotated_16qam_w16``.
+``tests/run_bench.sh`` runs every test alone and each pair.
 
 Throughput
 ----------
@@ -294,13 +357,18 @@ Results
    * - ``workload``, ``gaps``, ``share``, ``windows``, ``converge``,
        ``restart``, ``estimator``
      - pass, every output bit-exact
-   * - ``regs``, ``swap``, ``core_reset``, ``reg_reset``, ``test_mode``
-     - pass
+   * - ``rotated_16qam``, ``rotated_16qam_w16``
+     - pass, every output bit-exact, and no symbol error in the model
+   * - ``regs``, ``swap``, ``core_reset``, ``reg_reset``, ``test_mode``,
+       ``core_reset_access``
+     - pass, 211 of 211 trials in ``core_reset_access``
 
-All twelve runs take about 3 s together in Verilator. Line coverage of the
-RTL over all runs, measured with Verilator's line coverage, leaves
-unreached only saturation branches of the matrix rows, the derotation and
-the tracker's normal, and the default state of the register block.
+The twelve runs of the design files take about 17 s together in Verilator,
+10 s of it in the pair ``core_reset`` and ``core_reset_access``. Line
+coverage of the RTL over all runs, measured with Verilator's line coverage,
+leaves unreached only saturation branches of the matrix rows, the
+derotation and the tracker's normal, and the default state of the register
+block.
 
 Mutants
 -------
@@ -490,8 +558,13 @@ Known gaps
   only for staying the identity. The arithmetic is checked by the bit-exact
   runs alone.
 * The register port is checked against the specification's outcomes, not
-  cycle by cycle, and the acknowledge time of ``COMMIT`` is not bounded
-  beyond the watchdog.
+  cycle by cycle. The interface bounds ``csr_ack`` only for an access that a
+  ``core_clk`` reset cut after it began, so an uncut ``COMMIT`` and a request
+  performed after the reset are held to the watchdog alone.
+* The random rotations of ``rotated_16qam`` and ``rotated_16qam_w16`` stay
+  near the identity or a swap, because the tracker does not converge from
+  its reset normal within 20 blocks at ``E`` = 4. Any phase difference
+  between the outputs is covered.
 * Scan shift (R2) is checked by the scan shift simulation, not by this
   testbench. Run ``test_mode`` checks capture with the resets through their
   bypass, but not the offset of block 0 in test mode, which the interface

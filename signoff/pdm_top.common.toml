@@ -62,4 +62,4 @@ reason = "held from before the request level rises until the acknowledge returns
 [[crossing]]
 scheme = "qualified"
 from = ["u_reg_block.ack_rdata"]
-reason = "held from before the acknowledge level rises until the request falls; the reg_clk side takes it only on its synchronized acknowledge"
+reason = "loaded in the core_clk edge at which the acknowledge level rises and held until the next access's acknowledge, through a core_clk reset as well, since neither has a core_clk reset; the reg_clk side takes it only on its synchronized acknowledge, at least two reg_clk edges after the level rose"
