@@ -61,28 +61,28 @@ signoff-routed: layout
 	$(SIGNOFF) run signoff/pdm_partition.toml --only $(SIGNOFF_ROUTED) -j $(SIGNOFF_CORES) --out build/signoff/pdm_partition.routed
 	$(SIGNOFF) run signoff/pdm_top.toml --only $(SIGNOFF_ROUTED) -j $(SIGNOFF_CORES) --out build/signoff/pdm_top.routed
 
-# Sign-off of the present release, 1.2, from a clean checkout: the layouts
-# of releases 1.0 and 1.1, which its frozen tables start from and whose
-# final DEFs must keep their hashes, beside the layout of release 1.2, then
-# every check of the sign-off command on release 1.2, partition first, and
-# the project's own checks. SIGNOFF_FLAGS takes --release or --record.
+# Sign-off of the present release, 1.3, from a clean checkout: release
+# 1.2's layout, which its frozen tables start from, beside the layout of
+# release 1.3, then every check of the sign-off command on release 1.3,
+# partition first, and the project's own checks. SIGNOFF_FLAGS takes
+# --release or --record.
 #
 # The two layouts run side by side on 8 cores each, the thread count that
 # their recorded results were made with. A whole sign-off run at this size
-# takes most of the machine's 47 GB, so release 1.0's and 1.1's sign-off
-# (signoff-1.0, signoff-1.1, or both in signoff-1.1-all) run only by their
-# own targets.
+# takes most of the machine's 47 GB, so the sign-off of earlier releases
+# (signoff-1.0, signoff-1.1, signoff-1.1-all, signoff-1.2) runs only by its
+# own target.
 SIGNOFF_FLAGS ?=
 SIGNOFF_RELEASE_JOBS ?= 1
 SIGNOFF_RELEASE_CORES ?= 8
 .PHONY: signoff signoff-1.0 signoff-1.1 signoff-1.1-all signoff-layouts
 signoff: signoff-layouts
-	@$(MAKE) --no-print-directory signoff-1.2 SIGNOFF_CORES=$(SIGNOFF_RELEASE_CORES) FLAT_THREADS=$(SIGNOFF_RELEASE_CORES)
+	@$(MAKE) --no-print-directory signoff-1.3 SIGNOFF_CORES=$(SIGNOFF_RELEASE_CORES) FLAT_THREADS=$(SIGNOFF_RELEASE_CORES)
 
-# Synthesis first, then both layouts, the second without its synthesis goals
+# Synthesis first, then both layouts, without their synthesis goals
 signoff-layouts:
-	@$(MAKE) --no-print-directory cells synth-partition synth-top eco-synth
-	@$(MAKE) --no-print-directory -j 2 eco-layout layout-1.2 R12_GOALS="$(r12_no_goals)"
+	@$(MAKE) --no-print-directory cells synth-top eco-synth r13-synth
+	@$(MAKE) --no-print-directory -j 2 layout-1.2 layout-1.3 R12_GOALS="$(r12_no_goals)" R13_GOALS="$(r12_no_goals)"
 
 signoff-1.1-all: layout eco-layout
 	@$(MAKE) --no-print-directory -j $(SIGNOFF_RELEASE_JOBS) signoff-1.0 signoff-1.1 \
@@ -185,12 +185,12 @@ handoff_partition_lib = PNR_PARTITION_LIB=$(HANDOFF_DIR)/pdm_partition/pdm_parti
 handoff_partition_lef_pdm_partition :=
 handoff_partition_lef_pdm_top := PNR_PARTITION_LEF=$(PNR_PART)/pdm_partition.lef
 
-# make handoff writes the views of the present release, 1.2, into
-# build/handoff-1.2 (handoff-1.2 below). handoff-1.0 and handoff-eco write
+# make handoff writes the views of the present release, 1.3, into
+# build/handoff-1.3 (handoff-1.3 below). handoff-1.0 and handoff-eco write
 # those of releases 1.0 and 1.1 into build/handoff and build/handoff-1.1.
 # handoff-views writes one release's views from PNR_DIR into HANDOFF_DIR.
 .PHONY: handoff handoff-1.0 handoff-views handoff-self-test
-handoff: handoff-1.2
+handoff: handoff-1.3
 
 handoff-1.0: $(HANDOFF_GOALS)
 	@$(MAKE) --no-print-directory handoff-views HANDOFF_GOALS=
@@ -307,6 +307,15 @@ handoff-1.2:
 	  HANDOFF_DIR=$(HANDOFF_R12_DIR) HANDOFF_WORK=$(HANDOFF_R12_DIR).work \
 	  HANDOFF_SIGNOFF_pdm_partition=build/signoff/pdm_partition_r12 HANDOFF_SIGNOFF_pdm_top=build/signoff/pdm_top_r12
 
+# Hand-off views of release 1.3, checked against its sign-off runs
+HANDOFF_R13_DIR ?= build/handoff-1.3
+.PHONY: handoff-1.3
+handoff-1.3:
+	@$(r13_make) layout abstract-top
+	$(R12_CHANNEL_HOLD) $(MAKE) --no-print-directory handoff-views PNR_DIR=$(R13_PNR) HANDOFF_GOALS= \
+	  HANDOFF_DIR=$(HANDOFF_R13_DIR) HANDOFF_WORK=$(HANDOFF_R13_DIR).work \
+	  HANDOFF_SIGNOFF_pdm_partition=build/signoff/pdm_partition_r13 HANDOFF_SIGNOFF_pdm_top=build/signoff/pdm_top_r13
+
 # The partition's func view at SS written with part_index held at one copy's
 # index, against the delivered view, which leaves part_index free: the arcs
 # of HANDOFF_STUDY_PINS in both. It reads the hand-off files as they are.
@@ -356,10 +365,10 @@ script-self-test:
 # Floorplan pictures of the present release for the README and the
 # documents, the top and one partition. doc/images/ holds the files that this
 # target writes.
-PICTURE_DIR ?= $(R12_PNR)
+PICTURE_DIR ?= $(R13_PNR)
 .PHONY: doc-picture
 doc-picture:
-	@$(r12_make) final-partition final-top
+	@$(r13_make) final-partition final-top
 	$(PYTHON_EXE) scripts/layout_picture.py --view top --def $(PICTURE_DIR)/pdm_top/final.def \
 	  --partition-def $(PICTURE_DIR)/pdm_partition/final.def \
 	  --lef $(PNR_PLATFORM)/lef/fakeram7_128x64.lef --width 1400 --out doc/images/pdm_top.png
@@ -479,7 +488,7 @@ final-partition-1.2:
 	@$(r12_make) final-partition gds-partition abstract-partition
 
 final-1.2:
-	@$(r12_make) final-partition final-top
+	@$(r13_make) final-partition final-top
 
 # Final DEFs of the earlier releases, which building them at head must give
 RELEASE_DEF_HASHES := \
@@ -577,15 +586,142 @@ signoff-1.2:
 	if [ -n "$$failed" ]; then echo "signoff: release 1.2 failed:$$failed"; exit 1; fi; \
 	echo "signoff: every part of release 1.2 passed"
 
+# Release 1.3: the register port under a core_clk reset and the coupling's
+# alignment between the polarizations, laid out anew at both levels
+#
+# The patches of eco/release-1.3 apply after release 1.1's to a copy of the
+# frozen sources, and every bench case is generated again from the copy's
+# reference model. Both levels are synthesized from the copy and laid out
+# with the layout settings of release 1.2 (flow/release-1.2), in the same
+# outlines and pins.
+R13_DIR ?= build/r13
+R13_SRC := $(R13_DIR)/src
+R13_SYN := $(R13_DIR)/syn
+R13_PNR := $(R13_DIR)/pnr
+R13_PART := $(R13_PNR)/pdm_partition
+R13_TOP := $(R13_PNR)/pdm_top
+R13_PATCHES := $(sort $(wildcard eco/release-1.3/*.patch))
+
+.PHONY: r13-src
+r13-src:
+	@rm -rf $(R13_SRC).new && mkdir -p $(R13_SRC).new
+	@cp -r $(ECO_COPIED) $(R13_SRC).new/
+	@set -e; for patch in $(ECO_PATCHES) $(R13_PATCHES); do \
+	  patch --quiet --fuzz=0 --no-backup-if-mismatch -p1 -d $(R13_SRC).new < $$patch \
+	    || { echo "r13: $$patch does not apply"; exit 1; }; \
+	done
+	@sed -i -E -e 's#"(rtl|tb|tests|model)/#"$(R13_SRC)/\1/#g' \
+	  -e 's#"(\+test=[^"]*)"#"\1 +cases=$(R13_SRC)/tests/cases"#' $(R13_SRC).new/designs/*.json
+	@echo "r13: generating the bench cases from the reference model"
+	@cd $(R13_SRC).new && $(PYTHON) tests/cases/gen_cases.py > cases.log 2>&1 \
+	  || { tail -5 $(R13_SRC).new/cases.log; echo "r13: case generation failed"; exit 1; }
+	@mkdir -p $(R13_SRC) && rsync -rc --delete --exclude build $(R13_SRC).new/ $(R13_SRC)/ && rm -rf $(R13_SRC).new
+	@echo "r13: $(words $(ECO_PATCHES) $(R13_PATCHES)) patches applied to $(R13_SRC)"
+
+# Synthesis of both levels from the copy
+.PHONY: r13-synth-partition r13-synth-top r13-synth
+R13_SYNTH = SYNTH_DIR=$(R13_SYN) \
+  SYNTH_RTL="$(R13_SRC)/rtl/pdm_pkg.sv $$(ls $(R13_SRC)/rtl/*.sv | grep -v /pdm_pkg.sv | tr '\n' ' ')"
+
+r13-synth-partition r13-synth-top: r13-synth-%: r13-src cells
+	@$(MAKE) --no-print-directory synth-$* $(R13_SYNTH)
+
+r13-synth: r13-synth-partition r13-synth-top
+
+# The source checks of the copy
+.PHONY: r13-unit r13-model-test r13-bench r13-xprop-sim
+r13-unit: r13-src
+	cd $(R13_SRC) && bash tests/unit/run_tracker.sh && bash tests/unit/run_lane.sh && bash tests/unit/run_smoke.sh
+
+r13-model-test: r13-src
+	cd $(R13_SRC) && $(PYTHON) tests/test_model.py
+
+r13-bench: r13-src
+	cd $(R13_SRC) && BENCH_BUILD=build/tb bash tests/run_bench.sh
+
+r13-xprop-sim: r13-src
+	$(sim_env) XPROP_RTL=$(R13_SRC)/rtl XPROP_BUILD=$(R13_DIR)/xsim/xprop bash tests/xprop/run_xprop.sh
+
+# The layout's make for release 1.3
+R13_GOALS ?= PNR_SYNTH_GOAL_pdm_partition=r13-synth-partition PNR_SYNTH_GOAL_pdm_top=r13-synth-top
+r13_make = $(R12_CHANNEL_HOLD) $(MAKE) --no-print-directory PNR_DIR=$(R13_PNR) \
+  PNR_NETLIST_pdm_partition=$(R13_SYN)/pdm_partition/synth.v PNR_NETLIST_pdm_top=$(R13_SYN)/pdm_top/synth.v \
+  $(R13_GOALS) PNR_SETTINGS_pdm_partition=flow/release-1.2/pdm_partition.tcl \
+  PNR_SETTINGS_pdm_top=flow/release-1.2/pdm_top.tcl REPORT_DIR=$(R13_DIR)/reports FLAT_DIR=$(R13_DIR)/flat
+
+.PHONY: layout-1.3 place-1.3 final-1.3
+layout-1.3:
+	@$(r13_make) layout
+
+place-1.3:
+	@$(r13_make) place-partition
+
+final-1.3:
+	@$(r13_make) final-partition final-top
+
+# Equivalence of both final netlists, scan flops in, against release 1.3's RTL
+define r13_eq
+	@mkdir -p $(R13_DIR)/eq/pdm_partition
+	python3 tools/eqcheck/eq_job.py --level pdm_partition --netlist $(R13_PART)/final.v \
+	  --sources $(R13_SYN)/pdm_partition/sources.f --stages $(R13_SYN)/pdm_partition/stages \
+	  --out $(R13_DIR)/eq/pdm_partition --cells $(SYNTH_CELLS) \
+	  --threads $(EQ_THREADS) --wall $(EQ_WALL_S) $(EQ_ARGS_pdm_partition)
+	$(MAKE) --no-print-directory eq-top NETLIST=$(R13_TOP)/final.v EQ_DIR=$(R13_DIR)/eq $(R13_SYNTH)
+endef
+
+.PHONY: eq-1.3
+eq-1.3: r13-synth
+	@$(r13_make) $(r12_no_goals) final-partition final-top
+	$(r13_eq)
+
+# Global-route estimates of release 1.3 against the sign-off extraction
+.PHONY: extraction-agreement-1.3
+extraction-agreement-1.3:
+	@mkdir -p $(R13_DIR)/reports
+	@failed=0; $(foreach level,pdm_partition pdm_top,\
+	  echo "agreement: $(level)"; \
+	  python3 scripts/compare_parasitics.py --estimate $(R13_PNR)/$(level)/global_route.estimate_ss \
+	    --reference build/signoff/$(level)_r13/parasitics/SS.spef --nets $(R13_PNR)/$(level)/global_route.sample_nets.txt \
+	    > $(R13_DIR)/reports/$(level).agreement.txt 2>&1 || failed=$$((failed + 1)); \
+	  grep -E '^compare: (result|FAIL)' $(R13_DIR)/reports/$(level).agreement.txt;) \
+	$(call flat_verdict,extraction-agreement)
+
+# The project's own checks on release 1.3
+.PHONY: scan-sim-1.3 flat-timing-1.3 level-report-1.3 ir-sum-1.3
+scan-sim-1.3: layout-1.3
+	$(sim_env) SCAN_STAGE=final SCAN_TOP_NETLIST=$(R13_TOP)/final.v SCAN_PARTITION_NETLIST=$(R13_PART)/final.v \
+	  SCAN_BUILD=$(R13_DIR)/xsim/scan bash tests/scan/run_scan.sh
+
+flat-timing-1.3 level-report-1.3: %-1.3: layout-1.3
+	@$(r13_make) $* FLAT_GOALS=
+
+ir-sum-1.3:
+	@$(r13_make) ir-sum IR_PARTITION_REPORT=build/signoff/pdm_partition_r13/report.json \
+	  IR_TOP_REPORT=build/signoff/pdm_top_r13/report.json
+
+# Sign-off of release 1.3: both levels' configurations, with their frozen
+# tables against release 1.2, then the project's own checks. Every part runs
+# even when an earlier one fails, and the target fails at the end.
+.PHONY: signoff-1.3
+signoff-1.3:
+	@$(signoff_run); \
+	run pdm_partition_r13 $(SIGNOFF) run signoff/pdm_partition_r13.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS); \
+	run pdm_top_r13 $(SIGNOFF) run signoff/pdm_top_r13.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS); \
+	for part in extraction-agreement-1.3 scan-sim-1.3 r13-xprop-sim flat-timing-1.3 level-report-1.3 ir-sum-1.3 eq-1.3; do \
+	  run $$part $(MAKE) --no-print-directory $$part; done; \
+	if [ -n "$$failed" ]; then echo "signoff: release 1.3 failed:$$failed"; exit 1; fi; \
+	echo "signoff: every part of release 1.3 passed"
+
 # Everything that a landing must pass
 #
-# make ci builds the present release, 1.2, at full size through detailed
+# make ci builds the present release, 1.3, at full size through detailed
 # routing at both levels, with its early checks and the equivalence of both
-# final netlists, and runs the source checks of every release's
-# configurations. The parts run side by side in one make -j, at thread counts
-# that keep their sum near the machine's 15 cores. The mutants set the wall
-# time, so they start first. Releases 1.0 and 1.1 are built and checked by
-# make signoff, which compares their final DEFs with the recorded hashes.
+# final netlists, and runs the source checks of release 1.3's configurations
+# and of the frozen sources that its patches start from. The parts run side
+# by side in one make -j, at thread counts that keep their sum near the
+# machine's 15 cores. The mutants set the wall time, so they start first.
+# Earlier releases are built by their own targets, and make signoff builds
+# release 1.2's layout for the frozen tables of release 1.3.
 #
 # Synthesis and layout keep the thread counts of make signoff, because the
 # layout tool's results follow its thread count, and CI must build the
@@ -612,43 +748,43 @@ define ci_signoff
 endef
 
 # Source checks of every configuration, and the mutants of the frozen RTL
-CI_CONFIGURATIONS = partition top partition_eco top_eco partition_r12 top_r12
+CI_CONFIGURATIONS = partition top partition_r13 top_r13
 CI_FUNCTION = $(addprefix ci-function-,$(CI_CONFIGURATIONS))
 CI_MUTANTS = ci-mutants-partition ci-mutants-top
 
-$(CI_FUNCTION): ci-function-%: eco-src
+$(CI_FUNCTION): ci-function-%: r13-src
 	$(call ci_signoff,$*,function,--only $(SIGNOFF_FUNCTION),$(CI_FUNCTION_CORES))
 
 $(CI_MUTANTS): ci-mutants-%:
 	$(call ci_signoff,$*,mutants,--only mutants,$(CI_MUTANTS_CORES))
 
-# Release 1.2's layout to GDS, its placed levels' early checks and the
+# Release 1.3's layout to GDS, its placed levels' early checks and the
 # equivalence of its final netlists. Synthesis runs once, ahead of the
 # layout's own make, which then leaves it alone.
-CI_R12 = $(r12_make) $(r12_no_goals)
+CI_R13 = $(r13_make) $(r12_no_goals)
 
-ci-synth: cells synth-top eco-synth
+ci-synth: cells r13-synth
 
-ci-place-1.2: ci-synth
-	@$(CI_R12) place-partition
+ci-place-1.3: ci-synth
+	@$(CI_R13) place-partition
 
-ci-layout-1.2: ci-place-1.2
-	@$(CI_R12) layout
+ci-layout-1.3: ci-place-1.3
+	@$(CI_R13) layout
 
-ci-early-partition_r12: ci-place-1.2
-ci-early-top_r12: ci-layout-1.2
-CI_EARLY = ci-early-partition_r12 ci-early-top_r12
+ci-early-partition_r13: ci-place-1.3
+ci-early-top_r13: ci-layout-1.3
+CI_EARLY = ci-early-partition_r13 ci-early-top_r13
 $(CI_EARLY): ci-early-%:
-	$(call ci_signoff,$*,early,--early $(R12_PNR)/pdm_$(subst _r12,,$*)/place.def,$(CI_EARLY_CORES))
+	$(call ci_signoff,$*,early,--early $(R13_PNR)/pdm_$(subst _r13,,$*)/place.def,$(CI_EARLY_CORES))
 
-ci-eq-1.2: ci-layout-1.2
-	$(r12_eq)
+ci-eq-1.3: ci-layout-1.3
+	$(r13_eq)
 
 CI_PARTS = $(CI_MUTANTS) $(CI_FUNCTION) signoff-lock unit model-test xprop-sim \
-  eco-unit eco-model-test eco-bench xprop-sim-eco handoff-self-test stage-area-self-test script-self-test \
-  ci-layout-1.2 $(CI_EARLY) ci-eq-1.2
+  r13-unit r13-model-test r13-xprop-sim handoff-self-test stage-area-self-test script-self-test \
+  ci-layout-1.3 $(CI_EARLY) ci-eq-1.3
 
-.PHONY: ci ci-parts ci-synth ci-place-1.2 ci-layout-1.2 ci-eq-1.2 $(CI_FUNCTION) $(CI_MUTANTS) $(CI_EARLY)
+.PHONY: ci ci-parts ci-synth ci-place-1.3 ci-layout-1.3 ci-eq-1.3 $(CI_FUNCTION) $(CI_MUTANTS) $(CI_EARLY)
 ci:
 	$(MAKE) -j $(CI_JOBS) --keep-going ci-parts SYNTH_THREADS=$(CI_SYNTH_THREADS) \
 	  PNR_THREADS=$(CI_PNR_THREADS) SIM_THREADS=$(CI_SIM_THREADS) EQ_THREADS=$(CI_EQ_THREADS)
