@@ -346,12 +346,11 @@ couples nothing, and its outputs are those of plain fourth-power estimation
 in each polarization.
 
 The unwrap skips the window centred on the first cycle of a block when, at
-the edge at which that window's angles are registered, the lock seen by the
-windows is set and ``W`` is not 0. The symbol is then derotated by the phase
-of the cycle before, so that a lone uncoupled estimate never enters the
-unwrapped phase while the other windows are coupled. The lock cannot change
-while such a window is in flight, because it changes only 35 edges after a
-measurement and measurements are a block apart.
+the edge at which that window's sums are registered (``m + MTX_LATCH +
+17``), the lock seen by the windows is set and ``W`` is not 0. The decision
+travels with the window to the unwrap. The symbol is then derotated by the
+phase of the cycle before, so that a lone uncoupled estimate never enters
+the unwrapped phase while the other windows are coupled.
 
 The ``U`` that turned a window's Y sum and the ``a`` that its vectoring adds
 back travel with the window, so a change of ``delta`` never splits a window.
