@@ -12,7 +12,8 @@ Release 1.0 covers every finding. Its ``make signoff`` run from a clean
 checkout (commit ``83ed528``) passed the sign-off command's bench check,
 which runs every testbench run named below, and the scan shift simulation,
 the floorplan check, flat timing and the IR-drop sum that the other rows
-name. No case is left uncovered.
+name, except run ``core_reset_access`` of row R1, which release 1.3 added.
+No case is left uncovered.
 
 .. list-table::
    :header-rows: 1
@@ -367,3 +368,78 @@ netlist, is the check that covers the two pins.
      - sign-off of ``pdm_top_r12``, hold at FF in both modes; flat timing
        of release 1.2 in ``shift`` at FF, ``part_rst_n`` into each
        ``core_rst_n``
+
+Release 1.3
+-----------
+
+Release 1.3 aligns the Y fourth-power sum to the X sum before the coupling
+and keeps a register access's acknowledge through a ``core_clk`` reset. The
+change was reviewed after its RTL stood, by a reader who had no part in it,
+from the lane document, the interface, the reference model and the RTL. The
+review worked each case through the model, through Verilator runs of the
+coupling and of the register port with synchronizers that are always one
+edge late, and through the RTL by hand. The first two rows are the faults
+that led to the change, the last two what the review found.
+
+Cases that did not fail: the lag of 19 windows between a measurement and
+its use, in the RTL and the model; the coupling datapath bit for bit over
+69,618 windows with every index and sums up to ``15 * 2047``; the widths of
+``R``, ``Sx'`` and ``Sy'`` at the largest sums and ``W = 16``; the wrap of
+``delta``; a 45-degree row difference at 18 dB over 40 seeds, where
+``W = 16`` made fewer errors than ``W = 0`` in every block; a first window
+with no ring symbol and gaps longer than a block; 9,360 runs of a partition
+write or ``COMMIT`` cut by a ``core_clk`` reset with the slowest
+synchronizers (at most 10 ``reg_clk`` edges after ``core_rst_n`` rose,
+against 12), 15,600 runs of an access answered just before the reset acts
+(at most 4 edges, against 4), and 8,000 power-ons from random register
+contents. Not checked by the review: the full testbenches, area and timing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 10 30 15
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - J1
+     - The coupling adds the other polarization's sum as it stands. The
+       Stokes normal does not fix the phase between the rows of the matrix,
+       so the outputs keep a static difference ``D`` and the sums ``4D``.
+       Clean 16QAM through ``diag(1, exp(j pi/4))`` at 0.001 turn a symbol
+       gave symbol error rates of 0.30, 0.75 and 0.83 at ``W`` = 4, 8 and
+       16, and 0 at ``W = 0``.
+     - serious
+     - Turn the Y sum into X's frame by the measured difference before the
+       sums are added (lane document, "Alignment"). The same channels give
+       no error at every ``W``.
+     - runs ``rotated_16qam`` and ``rotated_16qam_w16``, lane case
+       ``row_difference``, ``tests/test_model.py``
+   * - J2
+     - A difference measured on the coupled sums cannot converge at
+       ``W = 16``: ``Sx + Sy exp(-jd)`` and ``Sy + Sx exp(jd)`` point the
+       same way up to ``d``, whatever the true difference.
+     - serious
+     - Measure on the window centred on each block's first symbol, which is
+       never coupled, and couple nothing before the first measurement.
+     - lane case ``row_difference`` at ``W = 16``
+   * - J3
+     - The unwrap skip of a block's first window was stated at the edge at
+       which the window's angles are registered, 14 edges after the RTL
+       decides it. A change of ``W`` between 0 and 16 within those edges
+       gives a model built from the text a different skip from the RTL.
+     - minor
+     - The text now decides it with the window's sums, as the RTL and the
+       reference model do.
+     - none: see J4
+   * - J4
+     - The reference model and the lane and top-level testbenches take one
+       ``N`` and ``W`` for a whole stream, so no test changes a setting
+       while windows are in flight. The per-window weight, turn vector and
+       skip at such a change are unverified.
+     - moderate
+     - None in release 1.3. A model that takes a setting per cycle and a
+       lane case that changes ``W`` inside a block's first window would
+       cover it.
+     - not covered; listed in the verification document's known gaps
