@@ -6,8 +6,8 @@ estimate (see "Tracker hold" in the interface document). The change came
 after hand-off, so it is made as a functional ECO on the routed partition of
 release 1.0. The top keeps its layout and takes the new partition's GDS and
 views. Release 1.0 stays as it is: its RTL, testbench, model and vectors are
-held by the lock, and ``make signoff`` still builds and signs it off beside
-release 1.1.
+held by the lock, and ``make signoff-1.1-all`` builds and signs off both
+releases.
 
 Sources
 -------
@@ -119,10 +119,10 @@ the same shared settings as release 1.0 (``signoff/LEVEL.common.toml``).
 * ``make scan-sim-eco``, ``xprop-sim-eco``, ``flat-timing-eco`` and
   ``ir-sum-eco`` run the project's own checks on release 1.1.
 
-``make signoff`` builds both layouts and then runs release 1.0's checks
-and release 1.1's one after the other, each on 8 cores, since two whole
-sign-off runs side by side do not fit the machine's memory
-(``SIGNOFF_RELEASE_JOBS`` sets it), and ``make handoff`` writes the
-hand-off views of release 1.1 into ``build/handoff-1.1``, beside those of
-release 1.0 in ``build/handoff`` (``make handoff-eco`` writes release 1.1's
-alone).
+``make signoff-1.1-all`` builds both layouts and then runs release 1.0's
+checks and release 1.1's one after the other, each on 8 cores, since two
+whole sign-off runs side by side do not fit the machine's memory
+(``SIGNOFF_RELEASE_JOBS`` sets it), and ``make handoff-eco`` writes the
+hand-off views of release 1.1 into ``build/handoff-1.1``. Release 1.3 is
+laid out from its own synthesized netlist, so this layout ECO is not part
+of ``make signoff`` or CI of later releases.

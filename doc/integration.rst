@@ -20,6 +20,29 @@ Every figure of that ``make signoff`` equals the record of release 1.0
 levels have release 1.0's hashes. Figures that rest on the SRAM's timing or
 power model are estimates (see `SRAM`_).
 
+Release 1.3
+-----------
+
+Release 1.3 repairs the register port's behaviour at a ``core_clk`` reset
+and the lane's cross-polarization coupling, and lays both levels out anew.
+The chip's floorplan takes it in release 1.2's place unchanged: the frozen
+tables of both release 1.3 sign-off configurations check the outline, every
+pin, the pin order and the ports against release 1.2's layout.
+``make handoff`` writes its views into ``build/handoff-1.3/``.
+
+What changes for you:
+
+* Replace the GDS, the abstract LEF, the netlist, the SPEF and the timing
+  views of both levels, and take the clock insertion delays from the new
+  views, as for release 1.2.
+* Firmware sees the new outcomes of an access that meets a ``core_clk``
+  reset (the interface, "Register access at a ``core_clk`` reset"). The
+  main one: ``csr_ack`` now stays up until ``csr_req`` falls, also through
+  a ``core_clk`` reset. Assert both resets at power-on.
+* The latency is unchanged (``PART_LAT`` = 245, ``TOTAL_LAT`` = 258), and
+  the output symbols differ from release 1.2's only where the coupling
+  weight is not 0.
+
 Release 1.2
 -----------
 

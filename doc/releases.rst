@@ -4,7 +4,10 @@ Releases
 The block has been released three times. Release 1.0 is the first layout of
 both levels, signed off from a clean checkout. Release 1.0.1 keeps that
 layout and delivers timing views of both chip modes. Release 1.1 adds a
-tracker hold as a functional ECO on release 1.0's routed partition. Each
+tracker hold as a functional ECO on release 1.0's routed partition.
+Release 1.2 (a new layout for power) is built and checked but not signed
+off. Release 1.3 (two repairs of the function) is signed off at both levels
+in a working build. Each
 section below gives the release commit, what changed, the sign-off verdicts
 and main figures with the runs that produced them, and what stayed open.
 
@@ -549,3 +552,80 @@ Open: the whole sign-off of both levels laid out at ``39a9405``; a release run f
 a clean clone and ``make handoff`` of release 1.2; the power goals, which
 four layouts missed (``runs/026-release-1.2-layout.rst``); the earlier
 releases' open items that concern the layout flow.
+
+Release 1.3
+-----------
+
+Release 1.3 repairs two faults of release 1.1's function and lays both
+levels out anew, in the same outlines, pins, pin order and ports. Its
+sources are the frozen sources with release 1.1's patches of ``eco/`` and
+release 1.3's of ``eco/release-1.3/``, applied to a copy that ``make
+r13-src`` writes with every bench case generated again from the copy's
+reference model. Both levels are synthesized from the copy and laid out
+with release 1.2's layout settings (``flow/release-1.2/``).
+
+* A register access that a ``core_clk`` reset meets after its effect is
+  acknowledged once, with the data read before the reset, and is not
+  performed again. The access state, the acknowledge and its data have no
+  ``core_clk`` reset, and ``csr_ack`` stays up until ``csr_req`` falls
+  (interface, "Register access at a ``core_clk`` reset").
+* The coupling turns the Y fourth-power sum by the measured phase difference
+  between the two sums before adding it, so it holds for any static phase
+  difference between the outputs (lane document, "Alignment"). The
+  latency is unchanged: ``PART_LAT`` = 245, ``TOTAL_LAT`` = 258.
+
+The faults, the checks before and after and the layout (L13) are in
+``runs/028-release-1.3.rst``, the sign-off runs (S13) in
+``runs/029-release-1.3-signoff.rst``. ``make signoff`` now builds release
+1.2's layout, which release 1.3's frozen tables start from, beside release
+1.3's. Releases 1.0, 1.1 and 1.2 build with their own targets
+(``make layout``, ``eco-layout``, ``layout-1.2``), outside ``make signoff``
+and CI. Release 1.1's layout ECO script (``eco/pdm_partition.tcl``), which
+release 1.3's layout does not need, runs there, and at commit ``b8f8587``
+it and release 1.0 gave their final DEFs' recorded hashes.
+
+.. list-table:: Release 1.3 against release 1.2 (S13 and P12)
+   :header-rows: 1
+
+   * - figure
+     - release 1.2 (P12)
+     - release 1.3 (S13)
+   * - sign-off verdicts
+     - partition SIGNOFF OPEN (power goal), top failed ``electrical``
+     - partition SIGNOFF PASS, 29 checks; top SIGNOFF PASS, 30 checks
+   * - partition setup at SS, hold at FF (sign-off)
+     - +17.1 ps, +8.3 ps
+     - +11.1 ps, +10.4 ps
+   * - top setup at SS, hold at FF (sign-off)
+     - +16.2 ps, +9.0 ps
+     - +20.2 ps, +10.3 ps
+   * - flat timing of both levels, setup and hold
+     - +16.4 ps, +5.9 ps
+     - +10.8 ps, +10.3 ps
+   * - workload power at TT, partition and block
+     - 61.47 mW, 375.32 mW
+     - 62.21 mW, 379.68 mW
+   * - partition cells after synthesis
+     - 67,768
+     - 69,488
+   * - partition utilization
+     - 61.26%
+     - 62.46%
+   * - hold cells, partition and top
+     - 648, 1,094
+     - 624, 1,072
+   * - SLVT share, partition and top
+     - 7.1%, 0.3%
+     - 9.2%, 0.1%
+   * - IR drop, partition and top
+     - 0.43%, 0.87%
+     - 0.53%, 1.02% (both levels 1.48% and 1.42%)
+
+Scan shift, the four-state check, flat timing, the level reports and the
+equivalence of both final netlists with release 1.3's RTL pass. The top's
+global-route estimate again misses its net-by-net tolerance (90.1% of the
+nets of its worst paths, 95% asked) and stands in ``signoff/pending``.
+
+Open at release 1.3: a release run from a clean clone with
+``SIGNOFF_FLAGS=--release`` and ``make handoff``; settings changed while
+windows are in flight, which no model or test covers (review row J4).

@@ -50,6 +50,25 @@ pdm_partition_r12,setup_slack_ns,0.017082
 pdm_partition_r12,synth_cells,67768
 pdm_partition_r12,timed_endpoints,82446
 pdm_partition_r12,wire_length_um,310076
+pdm_partition_r13,bench_cycles,4147
+pdm_partition_r13,bench_failed_trials,0
+pdm_partition_r13,bench_steady_end_ns,2504
+pdm_partition_r13,bench_steady_start_ns,1408
+pdm_partition_r13,bench_symbols_per_cycle,12
+pdm_partition_r13,bench_trials,211
+pdm_partition_r13,cell_area_um2,11427.8
+pdm_partition_r13,core_area_um2,19579.6
+pdm_partition_r13,die_area_um2,19639.2
+pdm_partition_r13,excepted_endpoints,2012
+pdm_partition_r13,exceptions,7
+pdm_partition_r13,hold_slack_ns,0.010369
+pdm_partition_r13,max_delays_ns,0.714
+pdm_partition_r13,period_ns,0.714
+pdm_partition_r13,power_mw,62.2085
+pdm_partition_r13,setup_slack_ns,0.011094
+pdm_partition_r13,synth_cells,69488
+pdm_partition_r13,timed_endpoints,83542
+pdm_partition_r13,wire_length_um,315081
 pdm_top,bench_cycles,4147
 pdm_top,bench_steady_end_ns,2504
 pdm_top,bench_steady_start_ns,1408
@@ -85,3 +104,22 @@ pdm_top_eco,synth_cells,9907
 pdm_top_eco,timed_endpoints,16979
 pdm_top_eco,wire_length_um,186918
 pdm_top_r12,power_mw,375.319
+pdm_top_r13,bench_cycles,4147
+pdm_top_r13,bench_failed_trials,0
+pdm_top_r13,bench_steady_end_ns,2504
+pdm_top_r13,bench_steady_start_ns,1408
+pdm_top_r13,bench_symbols_per_cycle,12
+pdm_top_r13,bench_trials,211
+pdm_top_r13,cell_area_um2,1596.7
+pdm_top_r13,core_area_um2,137226
+pdm_top_r13,die_area_um2,137626
+pdm_top_r13,excepted_endpoints,426
+pdm_top_r13,exceptions,15
+pdm_top_r13,hold_slack_ns,0.010252
+pdm_top_r13,max_delays_ns,0.714
+pdm_top_r13,period_ns,0.714
+pdm_top_r13,power_mw,379.677
+pdm_top_r13,setup_slack_ns,0.020183
+pdm_top_r13,synth_cells,9901
+pdm_top_r13,timed_endpoints,16976
+pdm_top_r13,wire_length_um,179793

@@ -264,6 +264,24 @@ note below the table gives how those are read.
      - not counted
      - 0
      - own rows 94.5% with fill
+   * - 028, release 1.3 (L13, commit ``02a2961``)
+     - partition, 69,490 cells
+     - final
+     - 10.8 ps (sign-off 11.1 ps, flat 10.8 ps)
+     - 0
+     - 10.3 ps (sign-off 10.4 ps, flat 10.3 ps)
+     - none
+     - 0
+     - 11,507 um2, 62.5%
+   * - 028, release 1.3 (L13, commit ``02a2961``)
+     - top, 9,907 cells
+     - final
+     - 20.1 ps (sign-off 20.2 ps)
+     - 0
+     - 9.1 ps (sign-off 10.3 ps)
+     - 3 edges
+     - 0
+     - own rows 94.5% with fill
    * - commit ``e4af5f4``, routed
      - partition, 68,205 cells
      - final
