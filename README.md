@@ -32,8 +32,10 @@ in the same outlines, pins, pin order and ports:
 Its sources are the frozen sources with the patches of `eco/` (release 1.1)
 and `eco/release-1.3/`, applied to a copy by `make r13-src`. Its layout is
 that of commit `02a2961`, which CI rebuilt byte for byte from a clean clone
-of `69acf1f`. Both levels are signed off on it: SIGNOFF PASS, 29 checks for the
-partition and 30 for the top, and every project check passes.
+of `69acf1f`. Both levels are signed off on it in a working build:
+SIGNOFF PASS, 29 checks for the partition and 30 for the top. Every project
+check passes but the top's net-by-net estimate agreement, which stands in
+`signoff/pending`. The release run from a clean clone is still to be made.
 The commits, verdicts and figures of every release are in
 [Releases](doc/releases.rst).
 
