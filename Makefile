@@ -172,9 +172,11 @@ handoff_trace_slot := setup -rise_through u_part_2/bus_east_out_data[193] -to_pi
 handoff_trace_ports := setup -from chn_data[11] -to u_in_xbar.chn_data_q[11]$$_DFF_P_/D; \
   setup -to dmp_data[87]; hold -to dmp_data[356]; hold -to csr_rdata[30]
 handoff_trace_reset := hold -to_pin u_part_2/core_rst_n; setup -to_pin u_part_2/core_rst_n
+# The first flop of chain 14 at the top, which the stitch by location picks
+HANDOFF_SCAN_FIRST_BIT ?= 11
 handoff_trace_shift := setup -from scan_en -to_pin u_part_5/scan_en; \
   setup -from scan_en -to u_out_xbar.dmp_data[135]$$_SDFF_PP0_/SE; \
-  hold -from scan_in[14] -to u_csr_frontend.held_wdata[11]$$_DFFE_PP_/SI; setup -to scan_out[1]
+  hold -from scan_in[14] -to u_csr_frontend.held_wdata[$(HANDOFF_SCAN_FIRST_BIT)]$$_DFFE_PP_/SI; setup -to scan_out[1]
 HANDOFF_TRACE_func_ss := $(handoff_trace_slot); $(handoff_trace_ports); $(handoff_trace_reset)
 HANDOFF_TRACE_func_ff := $(handoff_trace_slot); $(handoff_trace_ports); $(handoff_trace_reset)
 HANDOFF_TRACE_shift_ss := $(handoff_trace_slot); $(handoff_trace_ports); $(handoff_trace_reset); $(handoff_trace_shift)
@@ -312,7 +314,7 @@ HANDOFF_R13_DIR ?= build/handoff-1.3
 .PHONY: handoff-1.3
 handoff-1.3:
 	@$(r13_make) layout abstract-top
-	$(R12_CHANNEL_HOLD) $(MAKE) --no-print-directory handoff-views PNR_DIR=$(R13_PNR) HANDOFF_GOALS= \
+	$(R12_CHANNEL_HOLD) $(MAKE) --no-print-directory handoff-views PNR_DIR=$(R13_PNR) HANDOFF_GOALS= HANDOFF_SCAN_FIRST_BIT=13 \
 	  HANDOFF_DIR=$(HANDOFF_R13_DIR) HANDOFF_WORK=$(HANDOFF_R13_DIR).work \
 	  HANDOFF_SIGNOFF_pdm_partition=build/signoff/pdm_partition_r13 HANDOFF_SIGNOFF_pdm_top=build/signoff/pdm_top_r13
 
