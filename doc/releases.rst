@@ -626,6 +626,9 @@ equivalence of both final netlists with release 1.3's RTL pass. The top's
 global-route estimate again misses its net-by-net tolerance (90.1% of the
 nets of its worst paths, 95% asked) and stands in ``signoff/pending``.
 
+``make handoff`` wrote and checked the hand-off views of release 1.3 in the
+same build (run record 029).
+
 Open at release 1.3: a release run from a clean clone with
-``SIGNOFF_FLAGS=--release`` and ``make handoff``; settings changed while
+``SIGNOFF_FLAGS=--release``; settings changed while
 windows are in flight, which no model or test covers (review row J4).

@@ -122,5 +122,24 @@ Project checks
    * - ``make extraction-agreement-1.3``
      - partition pass (0.9858); top fail (90.1% of nets), pending
 
-Not run: ``make signoff SIGNOFF_FLAGS=--release`` from a clean clone, and
-``make handoff`` of release 1.3.
+Hand-off
+--------
+
+``make handoff`` (commit ``903f0ca``, same build) wrote release 1.3's views
+into ``build/handoff-1.3/``. Its first attempt stopped in the top's timing
+comparison: the trace from ``scan_in[14]`` named the first flop of chain 14
+in release 1.0's stitch (``u_csr_frontend.held_wdata[11]``), and release
+1.3's chain starts at ``held_wdata[13]``, so no such hold path existed.
+``903f0ca`` names the flop by a variable, and the second attempt passed
+every check: the SPEF of each level and corner equals the sign-off runs'
+extraction, the Liberty views hold the arcs of both modes, the constraints
+reproduce every port path's slack within 0.05 ps, the abstracts match their
+layouts, and the manifest lists 41 files with no copy of the kit. The
+comparison of the top's timing through the partition's views with flat
+timing (``pdm_top_timing_views.txt``) is written, not judged: the views read
+less slack than flat timing wherever the two differ, by up to 9.5 ps on the
+worst path of a kind (partition to partition, ``func`` at SS) and 75.1 ps on
+a traced bus slot (``bus_east_out_data[160]`` of ``u_part_2``), as in the
+earlier releases (integration notes, "Timing views against flat timing").
+
+Not run: ``make signoff SIGNOFF_FLAGS=--release`` from a clean clone.

@@ -35,7 +35,8 @@ that of commit `02a2961`, which CI rebuilt byte for byte from a clean clone
 of `69acf1f`. Both levels are signed off on it in a working build:
 SIGNOFF PASS, 29 checks for the partition and 30 for the top. Every project
 check passes but the top's net-by-net estimate agreement, which stands in
-`signoff/pending`. The release run from a clean clone is still to be made.
+`signoff/pending`. Its hand-off views are written and checked; the release run from a clean
+clone is still to be made.
 The commits, verdicts and figures of every release are in
 [Releases](doc/releases.rst).
 
@@ -90,8 +91,13 @@ Closed:
   ([Design review](doc/design_review.rst), "Release 1.3");
 - release 1.3 at both levels: SIGNOFF PASS (S13), with scan shift, four
   states, flat timing, level reports, the IR sum and equivalence;
+- `make handoff` of release 1.3 in the same working build: GDS, LEF,
+  netlists, SPEF equal to the sign-off runs' extraction, Liberty views and
+  constraints of both modes at SS, TT and FF, cell reports and a manifest of
+  41 files, every check passing (run record 029);
 - CI builds release 1.3 through routing at both levels with its early
-  checks and equivalence.
+  checks and equivalence; it passed in 19 minutes on a clean clone of
+  `4fa0564`.
 
 Open:
 
@@ -100,7 +106,7 @@ Open:
   one value a layer cannot follow; it stands in `signoff/pending`, and the
   error is pessimistic for setup;
 - release 1.3 is not yet signed off from a clean clone with
-  `SIGNOFF_FLAGS=--release`, nor has `make handoff` been run for it;
+  `SIGNOFF_FLAGS=--release`;
 - release 1.2 (a new layout of release 1.1's function for power) was never
   signed off, and its power goals stand in `signoff/pending`; release 1.3
   keeps its layout method, and its partition draws 62.21 mW
