@@ -431,9 +431,11 @@ Requests that meet
    * - a map write against a commit
      - the commit acknowledges only once both crossbars have switched, so the
        write lands after it and waits for the next commit
-   * - a write during a ``core_clk`` reset
-     - ``csr_ack`` stays low; the write is performed after the reset ends, on
-       the reset registers
+   * - a request raised while the ``core_clk`` domain is in reset
+     - ``csr_ack`` stays low until the reset has ended, and the access is
+       then performed on the reset registers; for an access already under
+       way when the reset acts, see "Register access at a ``core_clk``
+       reset"
    * - a write during a ``reg_clk`` reset
      - the port is in reset and accepts nothing; an access that the
        ``core_clk`` side had already started completes there and is not
