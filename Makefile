@@ -363,14 +363,22 @@ script-self-test:
 	$(PYTHON) scripts/power_breakdown.py --self-test
 	$(PYTHON) scripts/vt_report.py --self-test
 	$(PYTHON_EXE) scripts/layout_picture.py --self-test
+	$(PYTHON_EXE) scripts/routed_picture.py --self-test
 
-# Floorplan pictures of the present release for the README and the
-# documents, the top and one partition. doc/images/ holds the files that this
-# target writes.
+# Floorplan and routed pictures of the present release for the README and
+# the documents, the top and one partition. doc/images/ holds the files that
+# this target writes.
 PICTURE_DIR ?= $(R13_PNR)
+PICTURE_CAPTION ?= release 1.3, final layout
 .PHONY: doc-picture
 doc-picture:
-	@$(r13_make) final-partition final-top
+	@$(r13_make) gds-partition gds-top
+	$(PYTHON_EXE) scripts/routed_picture.py --gds $(PICTURE_DIR)/pdm_partition/final.gds \
+	  --layers M1,M2,M3,M4,M5,M6 --detail 53,83,59,89 --caption "$(PICTURE_CAPTION)" --width 1000 \
+	  --out doc/images/pdm_partition_routed.png
+	$(PYTHON_EXE) scripts/routed_picture.py --gds $(PICTURE_DIR)/pdm_top/final.gds \
+	  --layers M2,M3,M4,M5,M6,M7 --detail 133,88,145,100 --caption "$(PICTURE_CAPTION)" --width 1400 \
+	  --out doc/images/pdm_top_routed.png
 	$(PYTHON_EXE) scripts/layout_picture.py --view top --def $(PICTURE_DIR)/pdm_top/final.def \
 	  --partition-def $(PICTURE_DIR)/pdm_partition/final.def \
 	  --lef $(PNR_PLATFORM)/lef/fakeram7_128x64.lef --width 1400 --out doc/images/pdm_top.png

@@ -10,9 +10,20 @@ copies of one hardened partition, `pdm_partition`, in a single row.
 
 ![Floorplan of the top level: six partitions in a row between the west and east end regions, each with its two SRAMs at the south edge and its pin bands on the west and east edges](doc/images/pdm_top.png)
 
-The picture is drawn from the final DEFs of release 1.2 by `make
-doc-picture`. The top's own cells stand in the two end regions and the north
-margin, and the bus crosses each 5.4 um channel between facing pin bands.
+The top's own cells stand in the two end regions and the north margin, and
+the bus crosses each 5.4 um channel between facing pin bands. The routed
+pictures below show the metals of the final GDS of release 1.3, with a
+magnified window in each: in the partition, a 6 um square of its
+logic near the centre; at the top, the channel between `u_part_0` and `u_part_1`, which the
+bus crosses on M4 and M6 between the pin bands.
+
+![Routed layout of the top level: M2 to M7 over the six partitions and the end regions, and a 12 um window on the channel between the first two partitions](doc/images/pdm_top_routed.png)
+
+![Routed layout of the partition: M1 to M6, and a 6 um window of its logic](doc/images/pdm_partition_routed.png)
+
+`make doc-picture` draws these and the partition's floorplan from release 1.3's final DEFs and GDS, the
+layout of commit `02a2961` (release 1.2's DEFs give the same floorplan
+picture).
 
 ## Present release
 
@@ -171,7 +182,7 @@ its inputs changes.
 | `make layout-1.2`, `make signoff-1.2`, `make handoff-1.2` | release 1.2 in `build/r12/` |
 | `make layout`, `make signoff-1.0`, `make handoff-1.0` | release 1.0 in `build/pnr/` and `build/handoff/` |
 | `make eco-layout`, `make signoff-1.1`, `make handoff-eco` | release 1.1, its layout ECO on release 1.0, in `build/eco/` |
-| `make doc-picture` | the floorplan pictures in `doc/images/` |
+| `make doc-picture` | the floorplan and routed pictures in `doc/images/` |
 
 ## Documents
 
