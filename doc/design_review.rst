@@ -379,7 +379,7 @@ from the lane document, the interface, the reference model and the RTL. The
 review worked each case through the model, through Verilator runs of the
 coupling and of the register port with synchronizers that are always one
 edge late, and through the RTL by hand. The first two rows are the faults
-that led to the change, the last two what the review found.
+that led to the change, J3 and J4 what the review found, and J5 what the cases that close J4 found.
 
 Cases that did not fail: the lag of 19 windows between a measurement and
 its use, in the RTL and the model; the coupling datapath bit for bit over
@@ -432,14 +432,29 @@ contents. Not checked by the review: the full testbenches, area and timing.
      - minor
      - The text now decides it with the window's sums, as the RTL and the
        reference model do.
-     - none: see J4
+     - lane case ``first_window_weight``
    * - J4
-     - The reference model and the lane and top-level testbenches take one
-       ``N`` and ``W`` for a whole stream, so no test changes a setting
-       while windows are in flight. The per-window weight, turn vector and
-       skip at such a change are unverified.
+     - The reference model and the lane and top-level testbenches took one
+       ``N`` and ``W`` for a whole stream, so no test changed a setting
+       while windows were in flight. The per-window weight, turn vector and
+       skip at such a change were unverified.
      - moderate
-     - None in release 1.3. A model that takes a setting per cycle and a
-       lane case that changes ``W`` inside a block's first window would
-       cover it.
-     - not covered; listed in the verification document's known gaps
+     - The reference model takes ``N`` and ``W`` for every input cycle, and
+       five lane cases change them in flight, among them ``W`` at every
+       offset around a block's first window (lane document,
+       "Verification"). The RTL needed no change.
+     - lane cases ``first_window_weight``, ``window_change``,
+       ``both_change``, ``heavy_weight``, ``random_settings``;
+       ``tests/test_model.py``
+   * - J5
+     - The settings rule said that a new ``N`` is used from "the second
+       edge after the register changed" without naming the register. Read
+       as the lane's own input register, it gives every change one edge
+       later than the RTL applies it. The cases of J4, generated from a
+       model built on that reading, failed on the RTL at the first window
+       after each change.
+     - minor
+     - The text now names the edge at which a window takes its settings,
+       the one that registers its sums, as the rest of the lane document
+       does for ``W``. The RTL and the present model agree with it.
+     - lane cases of J4

@@ -375,10 +375,13 @@ Settings and reset
 ~~~~~~~~~~~~~~~~~~
 
 ``cpe_half`` and ``cpe_weight`` are registered at the lane's input, where a
-weight above 16 becomes 16. A new ``N`` is used, whole, by every window sum
-formed from the second edge after the register changed, and a new ``W`` by
-every window whose sums are registered from the same edge. The window needs
-no flush, since it selects running totals and holds no partial sums.
+weight above 16 becomes 16. A window uses the ``N`` and ``W`` that this
+input register holds at the edge at which its sums are registered
+(``m + MTX_LATCH + 17`` for the symbol at its centre). A setting that
+reaches the lane's inputs after edge ``e`` is therefore used, whole, by
+every window whose sums are registered from edge ``e + 2`` on, and by none
+before. The window needs no flush, since it selects running totals and
+holds no partial sums.
 
 ``rst`` clears the flags, the SRAM phase and address, the running totals,
 the unwrap state (to 0), ``delta``, ``locked`` and the alignment registers,
@@ -437,13 +440,53 @@ bursts of 5 to 30.
      - 16
      - 40, Y turned by 45 degrees against X
      - 1898
+   * - ``first_window_weight``
+     - 4
+     - steps 0 to 16, 16 to 0, 0 to 5, 11 to 0, 3 to 16, 16 to 9, 0 to 23
+       and 31 to 0, each at every offset from 6 cycles before to 6 after
+       the edge that registers a block's first window, twice
+     - 210
+     - 10203
+   * - ``window_change``
+     - steps at first windows and at random cycles
+     - 16
+     - 60
+     - 2908
+   * - ``both_change``
+     - changes in the same cycle as ``W``
+     - changes in the same cycle as ``N``
+     - 60
+     - 2957
+   * - ``heavy_weight``
+     - 4
+     - switches among 16 to 31, 0 and 8
+     - 50
+     - 2538
+   * - ``random_settings``
+     - changes at random intervals, some in consecutive cycles
+     - changes at random intervals
+     - 200, reset in traffic, then 20
+     - 10540
 
-All 7894 checks pass. ``mid_reset`` asserts ``rst`` with outputs in flight.
+All 37040 checks pass. ``mid_reset`` asserts ``rst`` with outputs in flight.
 The outputs due at or after the first reset edge must not appear, and the
 lane must then process a new block 0 as after power-up.
 In ``row_difference`` the Y symbols are sent turned by 45 degrees against X,
 so that the two outputs of the lane keep that phase difference, as in plain
-birefringence.
+birefringence. The last five cases send Y turned against X in the same way
+(by 33.75 degrees in ``random_settings``) with noise, so that the coupling
+and the alignment act.
+
+The last five cases change ``cpe_half`` and ``cpe_weight`` while windows
+are in flight. Their ``NAME_set.hex`` holds the settings of every input
+cycle, laid out as ``CPE_LANEn``, and the reference model applies each
+window's settings by the rule of "Settings and reset". The generator
+refuses such a case when applying its changes one cycle earlier or one
+cycle later changes no output, and prints next to how many changes such a
+shift is seen. In ``first_window_weight`` it is seen next to 357 of the
+358 changes. A change between two
+weights of 16 and above changes nothing, and half of the changes of
+``heavy_weight`` are of that kind on purpose.
 
 Phase tracking
 ~~~~~~~~~~~~~~

@@ -630,5 +630,10 @@ nets of its worst paths, 95% asked) and stands in ``signoff/pending``.
 same build (run record 029).
 
 Open at release 1.3: a release run from a clean clone with
-``SIGNOFF_FLAGS=--release``; settings changed while
-windows are in flight, which no model or test covers (review row J4).
+``SIGNOFF_FLAGS=--release``.
+
+After the sign-off, the reference model came to take the lane settings for
+every input cycle, and five lane cases change them while windows are in
+flight (review rows J4 and J5). They pass on release 1.3's RTL unchanged,
+and the lane document now names the edge at which a window takes its
+settings.

@@ -548,9 +548,12 @@ check.
 Known gaps
 ----------
 
-* ``TRK_STEP`` and ``CPE_LANEn`` are never changed while symbols are in
-  flight, because the unit models take one setting for a whole stream. Their
-  behaviour at the change (next symbol, next cycle) is not checked.
+* ``TRK_STEP`` and ``CPE_LANEn`` are never written while symbols are in
+  flight in the runs of this testbench, so the cycle at which a write
+  reaches the tracker or the lanes (next symbol, next cycle) is not checked
+  here. The lane's unit test changes ``N`` and ``W`` at the lane's inputs
+  while windows are in flight and checks every output against the
+  reference model (lane document, "Verification").
 * A ``reg_rst_n`` reset that cuts a write cannot show whether the write was
   performed, and the testbench accepts either outcome. It does check that
   the write is not performed later.

@@ -1,8 +1,8 @@
 diff --git a/model/pdm_lane.py b/model/pdm_lane.py
-index 4f42022..613b306 100644
+index 4f42022..da4b8ed 100644
 --- a/model/pdm_lane.py
 +++ b/model/pdm_lane.py
-@@ -19,6 +19,16 @@ GAIN = 311
+@@ -19,6 +19,23 @@ GAIN = 311
  ATAN14 = [2048, 1209, 639, 324, 163, 81, 41, 20, 10, 5]
  ATAN16 = [8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20]
  
@@ -16,10 +16,41 @@ index 4f42022..613b306 100644
 +# a measurement at window c moves the alignment of windows c + ALIGN_LAG on
 +ALIGN_LAG = 19
 +
++# The window centred on the symbol taken at edge m registers its sums at
++# m + MTX_LATCH + 17 with the N and W that the lane's input register holds
++# before that edge. A setting driven after edge e acts from edge e + 2, so
++# the window takes the settings driven MTX_LATCH + 15 cycles after its centre.
++SETTINGS_LEAD = 15
++WEIGHT_LIMIT = 16
++
  
  def signed(value, bits):
      value &= (1 << bits) - 1
-@@ -93,6 +103,52 @@ def couple(own, other, weight):
+@@ -74,13 +91,15 @@ def fourth_power(re, im, valid):
+ 
+ 
+ def window_sums(powers, half):
+-    """Sum over 2N+1 cycles centred on each cycle, zero outside the stream."""
++    """Sum over 2N+1 cycles centred on each cycle, zero outside the stream.
++    N is a constant or one value for each window."""
+     count = len(powers)
++    halves = half if isinstance(half, (list, tuple)) else [half] * count
+     sums = []
+-    for centre in range(count):
++    for centre, width in enumerate(halves):
+         total_re = 0
+         total_im = 0
+-        for index in range(centre - half, centre + half + 1):
++        for index in range(centre - width, centre + width + 1):
+             if 0 <= index < count:
+                 total_re += powers[index][0]
+                 total_im += powers[index][1]
+@@ -89,10 +108,56 @@ def window_sums(powers, half):
+ 
+ 
+ def couple(own, other, weight):
+-    scale = min(weight, 16)
++    scale = min(weight, WEIGHT_LIMIT)
      return tuple(mine + ((scale * theirs) >> 4) for mine, theirs in zip(own, other))
  
  
@@ -72,7 +103,7 @@ index 4f42022..613b306 100644
  def normalize(re, im):
      """Shift both parts so that the larger one fills 11 bits."""
      size_re = re if re >= 0 else ~re
-@@ -119,9 +175,42 @@ def estimate(total):
+@@ -119,9 +184,42 @@ def estimate(total):
      angle, size = cordic_vector(*normalize(*total))
      if size == 0:
          return None
@@ -93,7 +124,7 @@ index 4f42022..613b306 100644
 +    unwrap skips the first kind where the others would have been coupled.
 +    """
 +    delta, aligned = alignment.state(cycle)
-+    scale = min(weight, 16)
++    scale = min(weight, WEIGHT_LIMIT)
 +    skip = start and aligned and scale != 0
 +    if start or not aligned or scale == 0:
 +        index = 0
@@ -115,9 +146,44 @@ index 4f42022..613b306 100644
  def unwrap(previous, phase):
      turns = ((previous - phase + 0x2000) >> 14) & 3
      return (phase + (turns << 14)) & 0xFFFF
-@@ -161,16 +250,21 @@ def run(samples, mats, half, weight):
+@@ -143,8 +241,29 @@ def derotate(re, im, phase):
+     return [saturate((part * GAIN + (1 << (shift - 1))) >> shift, 8) for part in (x, y)]
+ 
+ 
+-def run(samples, mats, half, weight):
+-    """Per cycle (valid, rotated parts, unwrapped phases, output parts)."""
++def window_settings(setting, count, latch):
++    """The value of a setting that each of `count` windows takes.
++
++    A setting is a constant, or one value for every input cycle from the
++    first sample on, the last of which holds.
++    """
++    if not isinstance(setting, (list, tuple)):
++        return [setting] * count
++    if latch is None:
++        raise ValueError("a settings schedule needs MTX_LATCH")
++    last = len(setting) - 1
++    return [setting[min(centre + latch + SETTINGS_LEAD, last)] for centre in range(count)]
++
++
++def run(samples, mats, half, weight, latch=None):
++    """Per cycle (valid, rotated parts, unwrapped phases, output parts).
++
++    half and weight are constants or per-cycle schedules (see
++    window_settings), and a schedule needs the lane's MTX_LATCH.
++    """
++    halves = window_settings(half, len(samples), latch)
++    weights = window_settings(weight, len(samples), latch)
++
+     block = -1
+     matrix = IDENTITY
+     rotated = []
+@@ -159,26 +278,31 @@ def run(samples, mats, half, weight):
+     for pol in (0, 1):
+         powers = [fourth_power(parts[2 * pol], parts[2 * pol + 1], sample[0])
                    for sample, parts in zip(samples, rotated)]
-         sums.append(window_sums(powers, half))
+-        sums.append(window_sums(powers, half))
++        sums.append(window_sums(powers, halves))
  
 +    alignment = Alignment()
      phases = [0, 0]
@@ -126,7 +192,7 @@ index 4f42022..613b306 100644
 -        coupled = [couple(sums[0][index], sums[1][index], weight),
 -                   couple(sums[1][index], sums[0][index], weight)]
 +    for index, (valid, start, _) in enumerate(samples):
-+        vectors, skip = couple_aligned((sums[0][index], sums[1][index]), weight, start, alignment, index)
++        vectors, skip = couple_aligned((sums[0][index], sums[1][index]), weights[index], start, alignment, index)
 +
 +        # measure the phase difference on the uncoupled sums
 +        if start and valid and vectors[0][1] != 0 and vectors[1][1] != 0:
@@ -143,7 +209,17 @@ index 4f42022..613b306 100644
              parts += derotate(rotated[index][2 * pol], rotated[index][2 * pol + 1], phases[pol])
          result.append((valid, rotated[index], tuple(phases), parts))
      return result
-@@ -189,6 +283,9 @@ def check_tables():
+ 
+ 
+-def lane(samples, mats, half, weight):
++def lane(samples, mats, half, weight, latch=None):
+     """Output word for every valid input cycle, None for the others."""
+-    return [pack(parts) if valid else None for valid, _, _, parts in run(samples, mats, half, weight)]
++    return [pack(parts) if valid else None for valid, _, _, parts in run(samples, mats, half, weight, latch)]
+ 
+ 
+ def check_tables():
+@@ -189,6 +313,9 @@ def check_tables():
      for step in range(ROTATE_STEPS):
          gain *= math.sqrt(1 + 4.0 ** -step)
      assert GAIN == round((1 << 9) / gain)

@@ -100,6 +100,9 @@ Closed:
   first, testbench runs that fail before the repairs and pass after them,
   and a review of the change through concrete cases
   ([Design review](doc/design_review.rst), "Release 1.3");
+- lane settings changed while windows are in flight: the reference model
+  takes `N` and `W` for every input cycle, and five lane cases (37,040
+  checks in all ten) pass on release 1.3's RTL (review rows J4 and J5);
 - release 1.3 at both levels: SIGNOFF PASS (S13), with scan shift, four
   states, flat timing, level reports, the IR sum and equivalence;
 - `make handoff` of release 1.3 in the same working build: GDS, LEF,
@@ -122,9 +125,6 @@ Open:
   signed off, and its power goals stand in `signoff/pending`; release 1.3
   keeps its layout method, and its partition draws 62.21 mW
   ([Releases](doc/releases.rst), "Release 1.2");
-- the reference model and the testbenches take one window setting and one
-  weight for a whole stream, so a change of `W` while windows are in flight
-  is not verified (review row J4);
 - the random rotations of the new runs stay near the identity or a swap,
   because the tracker does not converge from its reset normal within 20
   blocks at the reset step size ([Verification](doc/verification.rst),
