@@ -379,7 +379,7 @@ from the lane document, the interface, the reference model and the RTL. The
 review worked each case through the model, through Verilator runs of the
 coupling and of the register port with synchronizers that are always one
 edge late, and through the RTL by hand. The first two rows are the faults
-that led to the change, J3 and J4 what the review found, and J5 what the cases that close J4 found.
+that led to the change, J3 and J4 what the review found, J5 what the cases that close J4 found, and J6 what a run with arbitrary rotations and its study found.
 
 Cases that did not fail: the lag of 19 windows between a measurement and
 its use, in the RTL and the model; the coupling datapath bit for bit over
@@ -458,3 +458,16 @@ contents. Not checked by the review: the full testbenches, area and timing.
        the one that registers its sums, as the rest of the lane document
        does for ``W``. The RTL and the present model agree with it.
      - lane cases of J4
+   * - J6
+     - No testbench run demultiplexed an arbitrary polarization rotation:
+       the random rotations stayed within 0.1 rad of the identity or a swap.
+       A model study from reset over 60 arbitrary rotations then showed that
+       at the reset step ``E = 4`` a normal at about right angles to the
+       reset normal takes 260 to 410 blocks to acquire, since the update
+       has no mean turn there.
+     - moderate
+     - Run ``any_rotation`` (arbitrary rotations at ``E = 3``, judged from
+       block 160). The acquisition time at ``E = 4`` is stated in the
+       tracker document, "Acquisition from reset". The design is unchanged,
+       and no run covers a rotation at right angles to the reset normal.
+     - run ``any_rotation``, ``model/study_rotations.py``

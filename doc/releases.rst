@@ -636,4 +636,7 @@ After the sign-off, the reference model came to take the lane settings for
 every input cycle, and five lane cases change them while windows are in
 flight (review rows J4 and J5). They pass on release 1.3's RTL unchanged,
 and the lane document now names the edge at which a window takes its
-settings.
+settings. Run ``any_rotation`` then joined the bench: every partition group
+acquires an arbitrary rotation from reset at ``E = 3`` and must be free of
+symbol errors from block 160 (review row J6, run record 031). It passes on
+the same RTL.

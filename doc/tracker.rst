@@ -365,6 +365,89 @@ The coefficient error of 0.98 LSB is the worst of the study's 3,000 random
 normals. It is a measured figure, not a bound on every matrix that the unit
 can produce.
 
+Acquisition from reset
+~~~~~~~~~~~~~~~~~~~~~~
+
+``model/study_rotations.py`` runs the tracker, the matrix unit and both
+lanes of a partition group from reset for 256 blocks (64 symbols each), on
+60 random unitary rotations drawn uniformly over the Poincare sphere with
+random phases, with carrier offsets of 0.0003 to 0.0018 turn a symbol and
+``N = 4``. It counts symbol errors against the sent symbols, with the
+better order of the polarizations and the best quarter turn of each, on
+clean 16QAM and on noisy 16QAM (2 LSB, laser walk 2e-3 rad a symbol). You
+run it with ``python3 model/study_rotations.py --jobs 4``, and
+``--show CHANNEL --step E`` traces one channel. The table gives the block
+from which the outputs stay free of errors to the end of the run (256 where
+they never do) and the channels that still err after their first 16
+error-free blocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - ``E``
+     - ``W``
+     - error-free from block, median / worst
+     - channels with errors after a clean stretch
+   * - clean
+     - 0
+     - 0, 8, 16
+     - 252 / 256, 230 / 256, 222 / 253
+     - 58, 58, 58
+   * - clean
+     - 1
+     - 0, 8, 16
+     - 174 / 256, 17 / 253, 18 / 253
+     - 48, 7, 7
+   * - clean
+     - 2
+     - 0, 8, 16
+     - 23 / 173, 23 / 75, 26 / 75
+     - 5, 0, 0
+   * - clean
+     - 3
+     - 0, 8, 16
+     - 45 / 127, 43 / 124, 45 / 126
+     - 0, 0, 0
+   * - clean
+     - 4
+     - 0, 8, 16
+     - 95 / 256, 81 / 256, 81 / 256
+     - 2, 1, 1
+   * - noisy
+     - 2
+     - 0, 8, 16
+     - 124 / 256, 26 / 173, 27 / 61
+     - 41, 2, 0
+   * - noisy
+     - 3
+     - 0, 8, 16
+     - 69 / 256, 49 / 99, 49 / 101
+     - 19, 1, 0
+   * - noisy
+     - 4
+     - 0, 8, 16
+     - 125 / 256, 92 / 222, 90 / 222
+     - 28, 3, 0
+
+At the reset value ``E = 4`` two clean channels are not free of errors
+within 256 blocks at any ``W``. Their normals lie about 89 degrees from the
+reset normal, so the reset normal lies in the plane of the Stokes vectors,
+where the update has no mean turn, and the normal stays near right angles
+for 100 to 250 blocks. Traced further at ``W = 0``, one is free of errors
+from block 262 (``--show 1053 --step 4 --blocks 320``), the other from
+block 409 (``--show 1036 --step 4 --blocks 450``), about 19 us at 1.4 GBd. ``E = 3`` was free of errors from block
+127 at the latest on every clean channel and at every ``W``. ``E = 2``
+converges sooner, but its normal wanders by up to about 12 degrees, which
+leaves single symbol errors at ``W = 0`` on 5 of 60 clean channels. The
+coupling at ``W = 8`` or 16 removes them. ``E = 0`` and 1 never settle.
+With noise, ``W = 0`` gives occasional symbol errors at every step size,
+and ``W = 16`` gives none from ``E = 2`` on.
+
+Acquisition at ``E = 3`` followed by tracking at ``E = 4`` would therefore
+bound the time from reset by about 130 blocks on these channels. That
+sequence has not been run.
+
 Verification
 ~~~~~~~~~~~~
 

@@ -286,8 +286,9 @@ Runs
        -0.001 turn a symbol. The other partitions get random unitary
        rotations with free phases and offsets of 0.0003 to 0.0018 turn a
        symbol. Their polarization angle stays within 0.1 rad of the identity
-       or of a swap, because the tracker needs about 100 blocks at ``E`` = 4
-       to undo an arbitrary rotation from its reset normal. The generator
+       or of a swap, because the tracker needs 100 to 400 blocks at ``E`` = 4
+       to undo an arbitrary rotation from its reset normal (run
+       ``any_rotation`` covers arbitrary rotations). The generator
        decides every output of the model from the second block of traffic on,
        takes the better order of the polarizations and the best quarter turn
        of each, and stops with an error on any symbol error. The same channel
@@ -319,13 +320,29 @@ Runs
        new block 0, and a held write not performed again. The run prints
        each trial and the count of failed trials.
      - R1
+   * - ``any_rotation``
+     - bit-exact
+     - Clean 16QAM for 192 blocks with ``chn_valid`` high. Every partition
+       group gets a random unitary Jones matrix, drawn uniformly over the
+       Poincare sphere with random phases (37 to 73 degrees from the reset
+       normal in this run), and every subcarrier an offset of 0.0003 to
+       0.0018 turn a symbol. Every tracker starts from its reset normal at
+       ``E`` = 3. Lane 0 keeps ``W`` = 8 and lane 1 gets ``W`` = 16. The
+       generator decides every output of the model from block 160 on, at
+       ``W`` = 0 and at the run's weights, takes the better order of the
+       polarizations and the best quarter turn of each, and stops with an
+       error on any symbol error. It also stops when a partition gives no
+       symbol error from the first block on, because its tracker would then
+       not have to turn.
+     - none
 
-The sign-off command allows twelve runs, so the design files pair four
+The sign-off command allows twelve runs, so the design files pair five
 tests with the test after which they run from power-on
 (``+test=FIRST +then=SECOND``, see Release 1.1): ``regs`` with
 ``test_mode``, ``swap`` with ``reg_reset``, ``core_reset`` with
-``core_reset_access`` and ``rotated_16qam`` with ``rotated_16qam_w16``.
-``tests/run_bench.sh`` runs every test alone and each pair.
+``core_reset_access``, ``rotated_16qam`` with ``rotated_16qam_w16`` and
+``converge`` with ``any_rotation``. ``tests/run_bench.sh`` runs every test
+alone and each pair. The vector memories hold 16,384 cycles.
 
 Throughput
 ----------
@@ -359,11 +376,15 @@ Results
      - pass, every output bit-exact
    * - ``rotated_16qam``, ``rotated_16qam_w16``
      - pass, every output bit-exact, and no symbol error in the model
+   * - ``any_rotation``
+     - pass, every output bit-exact, and no symbol error in the model from
+       block 160 on (every output free of errors from block 65 on at
+       ``W`` = 0)
    * - ``regs``, ``swap``, ``core_reset``, ``reg_reset``, ``test_mode``,
        ``core_reset_access``
      - pass, 211 of 211 trials in ``core_reset_access``
 
-The twelve runs of the design files take about 17 s together in Verilator,
+The twelve runs of the design files take about 19 s together in Verilator,
 10 s of it in the pair ``core_reset`` and ``core_reset_access``. Line
 coverage of the RTL over all runs, measured with Verilator's line coverage,
 leaves unreached only saturation branches of the matrix rows, the
@@ -565,9 +586,11 @@ Known gaps
   ``core_clk`` reset cut after it began, so an uncut ``COMMIT`` and a request
   performed after the reset are held to the watchdog alone.
 * The random rotations of ``rotated_16qam`` and ``rotated_16qam_w16`` stay
-  near the identity or a swap, because the tracker does not converge from
-  its reset normal within 20 blocks at ``E`` = 4. Any phase difference
-  between the outputs is covered.
+  near the identity or a swap. Run ``any_rotation`` covers arbitrary
+  rotations at ``E`` = 3, but not one at right angles to the reset normal,
+  the slowest case. At the reset value ``E`` = 4 the tracker needs up to
+  about 400 blocks from reset (tracker document, "Acquisition from reset"),
+  longer than a run of this testbench.
 * Scan shift (R2) is checked by the scan shift simulation, not by this
   testbench. Run ``test_mode`` checks capture with the resets through their
   bypass, but not the offset of block 0 in test mode, which the interface

@@ -1,5 +1,5 @@
 diff --git a/designs/pdm_partition.json b/designs/pdm_partition.json
-index 7d26d18..1df3f61 100644
+index 7d26d18..613f11e 100644
 --- a/designs/pdm_partition.json
 +++ b/designs/pdm_partition.json
 @@ -16,6 +16,7 @@
@@ -10,7 +10,13 @@ index 7d26d18..1df3f61 100644
      "rtl/pdm_cpe_normalize.sv",
      "rtl/pdm_cpe_unwrap.sv",
      "rtl/pdm_phase_estimator.sv",
-@@ -65,9 +66,9 @@
+@@ -60,14 +61,14 @@
+       "+test=gaps",
+       "+test=share",
+       "+test=windows",
+-      "+test=converge",
++      "+test=converge +then=any_rotation",
+       "+test=restart",
        "+test=estimator",
        "+test=hold",
        "+test=regs +then=test_mode",
@@ -24,7 +30,7 @@ index 7d26d18..1df3f61 100644
      "instance": "dut.u_part_0",
      "timescale": "1ns/1ps"
 diff --git a/designs/pdm_top.json b/designs/pdm_top.json
-index b47790e..93c1c56 100644
+index b47790e..f229b33 100644
 --- a/designs/pdm_top.json
 +++ b/designs/pdm_top.json
 @@ -16,6 +16,7 @@
@@ -35,7 +41,13 @@ index b47790e..93c1c56 100644
      "rtl/pdm_cpe_normalize.sv",
      "rtl/pdm_cpe_unwrap.sv",
      "rtl/pdm_phase_estimator.sv",
-@@ -77,9 +78,9 @@
+@@ -72,14 +73,14 @@
+       "+test=gaps",
+       "+test=share",
+       "+test=windows",
+-      "+test=converge",
++      "+test=converge +then=any_rotation",
+       "+test=restart",
        "+test=estimator",
        "+test=hold",
        "+test=regs +then=test_mode",

@@ -373,3 +373,231 @@ index 0000000..4bf9156
 +
 +if __name__ == "__main__":
 +    main()
+diff --git a/model/study_rotations.py b/model/study_rotations.py
+new file mode 100644
+index 0000000..2d629e9
+--- /dev/null
++++ b/model/study_rotations.py
+@@ -0,0 +1,222 @@
++#!/usr/bin/env python3
++# Demultiplexing of arbitrary rotations from reset
++
++import argparse
++import cmath
++import math
++import multiprocessing
++import random
++
++import pdm_lane
++import pdm_matrix
++import pdm_tracker
++from study_coupling import random_unitary
++
++LEVELS = (-60, -20, 20, 60)
++BLOCK_LEN = 64
++HALF = 4
++STEPS = (0, 1, 2, 3, 4)
++WEIGHTS = (0, 8, 16)
++
++# noise sigma per component and laser phase walk per symbol, as in the bench's noisy runs
++CONDITIONS = (("clean", 0.0, 0.0), ("noisy", 2.0, 2e-3))
++
++
++def decide(value):
++    return min(LEVELS, key=lambda level: abs(value - level))
++
++
++def group_streams(jones, offsets, count, noise, linewidth, rng):
++    """Both lanes of one partition group through one Jones matrix, each with its own carrier."""
++    lanes = []
++    for offset in offsets:
++        phase = rng.uniform(-math.pi, math.pi)
++        sent = []
++        samples = []
++        for index in range(count):
++            symbol = [complex(rng.choice(LEVELS), rng.choice(LEVELS)) for _ in range(2)]
++            sent.append(symbol)
++            carrier = cmath.exp(1j * phase)
++            phase += 2 * math.pi * offset + rng.gauss(0, linewidth)
++            parts = []
++            for row in jones:
++                value = (row[0] * symbol[0] + row[1] * symbol[1]) * carrier
++                parts += [value.real + rng.gauss(0, noise), value.imag + rng.gauss(0, noise)]
++            word = pdm_lane.pack([pdm_lane.saturate(int(round(part)), 8) for part in parts])
++            samples.append((1, index % BLOCK_LEN == 0, word))
++        lanes.append((sent, samples))
++    return lanes
++
++
++def block_errors(sent, trace, tail):
++    """Symbol errors of each block, under the polarization order and quarter turns that fit the last tail blocks best."""
++    matches = []
++    for symbol, (_, _, _, parts) in zip(sent, trace):
++        row = []
++        for pol in (0, 1):
++            got = complex(decide(parts[2 * pol]), decide(parts[2 * pol + 1]))
++            row.append([next((turn for turn in range(4) if got == symbol[source] * 1j ** turn), -1) for source in (0, 1)])
++        matches.append(row)
++    first_tail = len(sent) - tail * BLOCK_LEN
++    best = None
++    for swap in (0, 1):
++        for turns in [(first, second) for first in range(4) for second in range(4)]:
++            wrong = [sum(row[pol][pol ^ swap] != turns[pol] for pol in (0, 1)) for row in matches]
++            score = sum(wrong[first_tail:])
++            if best is None or score < best[0]:
++                best = (score, wrong)
++    wrong = best[1]
++    return [sum(wrong[index:index + BLOCK_LEN]) for index in range(0, len(wrong), BLOCK_LEN)]
++
++
++def figures(errors, clean_run):
++    """First block of clean_run error-free blocks, first block from which no error follows, and errors after the first."""
++    acquired = len(errors)
++    for block in range(len(errors) - clean_run + 1):
++        if not any(errors[block:block + clean_run]):
++            acquired = block
++            break
++    error_free = max([block + 1 for block, count in enumerate(errors) if count] or [0])
++    return acquired, error_free, sum(errors[acquired:])
++
++
++def draw_channel(seed):
++    """Jones matrix of one channel and the carrier offsets of its two lanes."""
++    rng = random.Random(seed)
++    jones = random_unitary(rng)
++    return jones, [rng.choice((-1, 1)) * rng.uniform(0.0003, 0.0018) for _ in range(2)]
++
++
++def tracked_matrices(samples, step):
++    return pdm_matrix.matrices(pdm_tracker.track(samples + [(0, False, 0)] * pdm_tracker.SNAP_LAT, step))
++
++
++def group_errors(lanes, mats, weight, tail):
++    """Symbol errors of each block, both lanes together."""
++    errors = None
++    for sent, samples in lanes:
++        lane_errors = block_errors(sent, pdm_lane.run(samples, mats, HALF, weight), tail)
++        errors = lane_errors if errors is None else [total + more for total, more in zip(errors, lane_errors)]
++    return errors
++
++
++def study_channel(task):
++    """Figures of both lanes together, for every condition, step and weight."""
++    seed, blocks, tail, clean_run = task
++    jones, offsets = draw_channel(seed)
++    result = {}
++    for label, noise, linewidth in CONDITIONS:
++        lanes = group_streams(jones, offsets, blocks * BLOCK_LEN, noise, linewidth, random.Random(seed * 7 + len(label)))
++        for step in STEPS:
++            mats = tracked_matrices(lanes[0][1], step)
++            for weight in WEIGHTS:
++                result[label, step, weight] = figures(group_errors(lanes, mats, weight, tail), clean_run)
++    return seed, stokes_normal(jones), offsets, result
++
++
++def show_channel(seed, blocks, tail, clean_run, label, step):
++    """Print the angle of the snapshot normal from the channel's normal and the symbol errors of every 16th block."""
++    jones, offsets = draw_channel(seed)
++    noise, linewidth = {name: (noise, linewidth) for name, noise, linewidth in CONDITIONS}[label]
++    lanes = group_streams(jones, offsets, blocks * BLOCK_LEN, noise, linewidth, random.Random(seed * 7 + len(label)))
++    normals = pdm_tracker.track(lanes[0][1] + [(0, False, 0)] * pdm_tracker.SNAP_LAT, step)
++    mats = pdm_matrix.matrices(normals)
++    target = stokes_normal(jones)
++    angles = []
++    for normal in normals:
++        cosine = abs(sum(a * b for a, b in zip(normal, target))) / math.sqrt(sum(value * value for value in normal))
++        angles.append(math.degrees(math.acos(min(1.0, cosine))))
++    print("channel %d, %s, E = %d, %d blocks, normal (%+.3f, %+.3f, %+.3f), offsets %+.5f %+.5f" %
++          ((seed, label, step, blocks) + target + tuple(offsets)))
++    for weight in WEIGHTS:
++        errors = group_errors(lanes, mats, weight, tail)
++        print("W = %d: first clean block %d, no error from block %d, %d errors after the first clean block" %
++              ((weight,) + figures(errors, clean_run)))
++        print("  block:angle/errors %s" % " ".join("%d:%.0f/%d" % (block, angles[block], errors[block])
++                                                   for block in range(0, blocks, 16)), flush=True)
++
++
++def stokes_normal(jones):
++    x = jones[0][0]
++    y = jones[1][0]
++    return abs(x) ** 2 - abs(y) ** 2, 2 * (x * y.conjugate()).real, 2 * (x.conjugate() * y).imag
++
++
++def percentile(values, fraction):
++    ordered = sorted(values)
++    return ordered[min(len(ordered) - 1, int(fraction * len(ordered)))]
++
++
++def main():
++    parser = argparse.ArgumentParser()
++    parser.add_argument("--channels", type=int, default=60)
++    parser.add_argument("--blocks", type=int, default=256)
++    parser.add_argument("--tail", type=int, default=64)
++    parser.add_argument("--clean-run", type=int, default=16)
++    parser.add_argument("--seed", type=int, default=1)
++    parser.add_argument("--jobs", type=int, default=1)
++    parser.add_argument("--show", type=int, help="trace one channel by its number instead")
++    parser.add_argument("--signal", choices=[label for label, _, _ in CONDITIONS], default="clean")
++    parser.add_argument("--step", type=int, default=4)
++    args = parser.parse_args()
++    if args.show is not None:
++        show_channel(args.show, args.blocks, args.tail, args.clean_run, args.signal, args.step)
++        return
++    print("%d random unitary channels, two lanes each, %d blocks from the reset normal, N = %d" %
++          (args.channels, args.blocks, HALF))
++    print("offsets 0.0003 to 0.0018 turn a symbol, noisy: sigma 2.0 LSB and laser walk 2e-3 rad a symbol")
++    print("errors are counted under the polarization order and quarter turns that fit the last %d blocks" % args.tail)
++    print("a/e/n: first block of %d error-free blocks, first block with no error after it, errors after a" %
++          args.clean_run, flush=True)
++
++    # run the channels, printing each as it finishes
++    tasks = [(args.seed * 1000 + index, args.blocks, args.tail, args.clean_run) for index in range(args.channels)]
++    results = []
++    with multiprocessing.Pool(args.jobs) as pool:
++        for seed, normal, offsets, result in pool.imap_unordered(study_channel, tasks):
++            results.append((seed, normal, offsets, result))
++            angle = math.degrees(math.acos(min(1.0, abs(normal[0]))))
++            print("channel %d (%d of %d), normal (%+.3f, %+.3f, %+.3f), %.0f deg from the reset normal, offsets %+.5f %+.5f" %
++                  (seed, len(results), args.channels, normal[0], normal[1], normal[2], angle, offsets[0], offsets[1]))
++            for label, _, _ in CONDITIONS:
++                print("  %s %s" % (label, "  ".join("E%d %s" % (step, " ".join("%d/%d/%d" % result[label, step, weight]
++                                                                            for weight in WEIGHTS))
++                                                   for step in STEPS)), flush=True)
++
++    # summarize by condition, step and weight
++    print()
++    print("blocks from reset until the outputs of both lanes are error free, %d channels of %d blocks" %
++          (len(results), args.blocks))
++    print("%-6s %-2s %-3s %-22s %-22s %s" % ("signal", "E", "W", "first clean block", "no error from block",
++                                             "errors after the first clean block"))
++    print("%-6s %-2s %-3s %-6s %-6s %-8s %-6s %-6s %-8s %s" % ("", "", "", "median", "worst", "channel", "median",
++                                                                "worst", "channel", "channels, symbols"))
++    later = []
++    for label, _, _ in CONDITIONS:
++        for step in STEPS:
++            for weight in WEIGHTS:
++                figures_of = [(result[label, step, weight], seed) for seed, _, _, result in results]
++                acquired = [(value[0], seed) for value, seed in figures_of]
++                error_free = [(value[1], seed) for value, seed in figures_of]
++                after = [(value[2], seed) for value, seed in figures_of if value[2]]
++                later += [(label, step, weight, seed, value) for value, seed in figures_of if value[2]]
++                print("%-6s %-2d %-3d %-6d %-6d %-8d %-6d %-6d %-8d %d, %d" %
++                      (label, step, weight, percentile([value for value, _ in acquired], 0.5), max(acquired)[0],
++                       max(acquired)[1], percentile([value for value, _ in error_free], 0.5), max(error_free)[0],
++                       max(error_free)[1], len(after), sum(value for value, _ in after)), flush=True)
++
++    # list every channel with errors after its first clean stretch
++    print()
++    print("%d cases with symbol errors after the first clean block" % len(later))
++    for label, step, weight, seed, value in later:
++        print("  channel %d, %s, E = %d, W = %d: first clean block %d, no error from block %d, %d errors after" %
++              (seed, label, step, weight, value[0], value[1], value[2]))
++    never = [(label, step, weight, seed) for seed, _, _, result in sorted(results) for label, _, _ in CONDITIONS
++             for step in STEPS for weight in WEIGHTS if result[label, step, weight][0] >= args.blocks]
++    print("%d cases never give %d error-free blocks" % (len(never), args.clean_run))
++    for label, step, weight, seed in never:
++        print("  channel %d, %s, E = %d, W = %d" % (seed, label, step, weight))
++
++
++if __name__ == "__main__":
++    main()

@@ -1,0 +1,85 @@
+031: arbitrary polarization rotations from reset
+================================================
+
+Every bench run drew its random rotations within 0.1 rad of the identity or
+a swap, so no RTL run showed the tracker, the matrix unit, the rotators and
+the carrier recovery demultiplexing an arbitrary rotation together. A model
+study from reset came first (tracker document, "Acquisition from reset"),
+then run ``any_rotation`` (verification, "Runs"). The RTL is release 1.3's,
+unchanged. The study's figures are from ``python3 model/study_rotations.py
+--jobs 3`` in release 1.3's sources with the patches of commit ``TBD``;
+the bench figures from ``make r13-bench`` at the same commit, in a working
+build.
+
+Study
+-----
+
+Over 60 random unitary rotations at the reset step ``E = 4``, two clean
+channels were not free of errors within 256 blocks at any weight. Their
+normals lie about 89 degrees from the reset normal, where the update has no
+mean turn. Traced further:
+
+.. code-block:: text
+
+   channel 1036, clean, E = 4, 450 blocks, normal (+0.016, -0.953, +0.303), offsets +0.00099 -0.00083
+   W = 0: first clean block 409, no error from block 409, 0 errors after the first clean block
+   W = 8: first clean block 402, no error from block 402, 0 errors after the first clean block
+   W = 16: first clean block 403, no error from block 403, 0 errors after the first clean block
+   channel 1053, clean, E = 4, 320 blocks, normal (-0.011, +0.867, -0.498), offsets +0.00160 +0.00150
+   W = 0: first clean block 262, no error from block 262, 0 errors after the first clean block
+
+``E = 3`` was free of errors from block 127 at the latest on every clean
+channel, at ``W`` = 0, 8 and 16, so the run uses it.
+
+Run any_rotation
+----------------
+
+Clean 16QAM for 192 blocks, every partition group through its own random
+unitary rotation (37 to 73 degrees from the reset normal, seed 1330), ``E =
+3`` in every partition, ``W = 8`` on lane 0 and 16 on lane 1. The generator
+refuses the case if the model gives a symbol error from block 160 on, at
+``W = 0`` or at the run's weights, or if a partition gives none from the
+start. The testbench compares every output with the model bit for bit.
+The design files pair it after ``converge``, which keeps the bench at
+twelve runs, and the vector memories grow to 16,384 cycles.
+
+.. code-block:: text
+
+   any_rotation, W = 0: output 8 (partition 4, W = 0, 73 degrees from the reset normal, offset -0.00128 turn a symbol), error free from block 54, 2048 symbols from block 160, errors X 0 Y 0
+   any_rotation    pass    1608 ms  FIGURE cycles 14004
+   converge+any_rotation pass    1988 ms  FIGURE cycles 19004
+   22 passed, 0 failed
+
+Every older case's vectors are unchanged byte for byte.
+
+Bad inputs
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - bad input
+     - result
+   * - generator judging from block 8
+     - refused, hundreds of errors an output (output 0: X 245, Y 66)
+   * - model with the tracker's update held
+     - refused, 1,600 to 1,850 errors a polarization on every output
+   * - model with the sign of ``s3`` turned
+     - refused, about 1,700 errors on every output
+   * - rotations near the identity (the older draw)
+     - refused: partitions 0, 2, 3, 4 and 5 give no error from the start
+   * - RTL with the sign of ``s3`` turned, in a throw-away copy
+     - ``any_rotation`` fails on 12,288 output cycles; the older bit-exact
+       runs fail as well
+
+Not checked
+-----------
+
+No run holds a rotation at right angles to the reset normal, and no run
+acquires at ``E = 4``, which would need about 450 blocks. The study rests on
+60 channels, so a normal still closer to right angles could acquire later
+than block 127 at ``E = 3``; the generator would then refuse the seed. The
+study is not part of CI (it takes about an hour on three cores). With the
+sign of ``s3`` turned in the model, ``rotated_16qam`` stops with a message
+that blames the channel rather than the model. The sign-off runs of release
+1.3 (run record 029) were made before this run and do not include it.

@@ -103,6 +103,9 @@ Closed:
 - lane settings changed while windows are in flight: the reference model
   takes `N` and `W` for every input cycle, and five lane cases (37,040
   checks in all ten) pass on release 1.3's RTL (review rows J4 and J5);
+- arbitrary polarization rotations: run `any_rotation` takes every
+  partition group from reset through a random unitary rotation and checks
+  every output bit for bit and free of symbol errors from block 160;
 - release 1.3 at both levels: SIGNOFF PASS (S13), with scan shift, four
   states, flat timing, level reports, the IR sum and equivalence;
 - `make handoff` of release 1.3 in the same working build: GDS, LEF,
@@ -125,10 +128,12 @@ Open:
   signed off, and its power goals stand in `signoff/pending`; release 1.3
   keeps its layout method, and its partition draws 62.21 mW
   ([Releases](doc/releases.rst), "Release 1.2");
-- the random rotations of the new runs stay near the identity or a swap,
-  because the tracker does not converge from its reset normal within 20
-  blocks at the reset step size ([Verification](doc/verification.rst),
-  "Known gaps");
+- at the reset step size `E` = 4 the tracker takes up to about 400 blocks
+  from reset to acquire a rotation at right angles to its reset normal
+  (study in the [Tracker](doc/tracker.rst) document, "Acquisition from
+  reset"); run `any_rotation` demultiplexes arbitrary rotations at `E` = 3,
+  and no run covers one at right angles or acquisition at `E` = 4
+  (review row J6);
 - the top is laid out and signed off with the partition's `func` views
   alone; flat timing in `shift` covers `core_rst_n` and `scan_en` (review
   row H9);
