@@ -7,7 +7,7 @@ the carrier recovery demultiplexing an arbitrary rotation together. A model
 study from reset came first (tracker document, "Acquisition from reset"),
 then run ``any_rotation`` (verification, "Runs"). The RTL is release 1.3's,
 unchanged. The study's figures are from ``python3 model/study_rotations.py
---jobs 3`` in release 1.3's sources with the patches of commit ``TBD``;
+--jobs 3`` in release 1.3's sources with the patches of commit ``7285c16``;
 the bench figures from ``make r13-bench`` at the same commit, in a working
 build.
 
