@@ -7,7 +7,7 @@ layout and delivers timing views of both chip modes. Release 1.1 adds a
 tracker hold as a functional ECO on release 1.0's routed partition.
 Release 1.2 (a new layout for power) is built and checked but not signed
 off. Release 1.3 (two repairs of the function) is signed off at both levels
-in a working build. Each
+from a clean checkout. Each
 section below gives the release commit, what changed, the sign-off verdicts
 and main figures with the runs that produced them, and what stayed open.
 
@@ -629,8 +629,20 @@ nets of its worst paths, 95% asked) and stands in ``signoff/pending``.
 ``make handoff`` wrote and checked the hand-off views of release 1.3 in the
 same build (run record 029).
 
-Open at release 1.3: a release run from a clean clone with
-``SIGNOFF_FLAGS=--release``.
+.. list-table:: Release run of release 1.3
+   :header-rows: 1
+
+   * - run
+     - what
+     - result
+   * - (R13)
+     - ``make signoff SIGNOFF_FLAGS=--release`` from a clean clone of commit
+       ``7af0984`` (the sources, constraints and layout scripts of (S13)),
+       empty build folder and HOME, 6,914 s
+     - partition SIGNOFF PASS, 29 checks; top SIGNOFF PASS, 30 checks;
+       every project check passes, the estimate agreement through its
+       pending row; final DEFs, figures and record as (S13)
+       (``runs/032-release-1.3-release-run.rst``)
 
 After the sign-off, the reference model came to take the lane settings for
 every input cycle, and five lane cases change them while windows are in

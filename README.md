@@ -42,12 +42,11 @@ in the same outlines, pins, pin order and ports:
 
 Its sources are the frozen sources with the patches of `eco/` (release 1.1)
 and `eco/release-1.3/`, applied to a copy by `make r13-src`. Its layout is
-that of commit `02a2961`, which CI rebuilt byte for byte from a clean clone
-of `69acf1f`. Both levels are signed off on it in a working build:
-SIGNOFF PASS, 29 checks for the partition and 30 for the top. Every project
-check passes but the top's net-by-net estimate agreement, which stands in
-`signoff/pending`. Its hand-off views are written and checked; the release run from a clean
-clone is still to be made.
+that of commit `02a2961`. Both levels are signed off on it from a clean
+clone of commit `7af0984` with the release bars (run R13): SIGNOFF PASS,
+29 checks for the partition and 30 for the top. Every project check passes
+but the top's net-by-net estimate agreement, which stands in
+`signoff/pending`. Its hand-off views are written and checked.
 The commits, verdicts and figures of every release are in
 [Releases](doc/releases.rst).
 
@@ -59,28 +58,31 @@ timing and power model and are estimates.
 
 | target | specification | `pdm_partition` | `pdm_top` | run |
 |---|---|---|---|---|
-| setup at SS, 0.63 V, 100 C, 5% OCV, 21 ps | met at 714 ps | +11.1 ps (flow +10.8 ps) | +20.2 ps (flow +20.1 ps) | sign-off `slack` (S13) |
-| hold at FF, 5% OCV, 8 ps | met | +10.4 ps (flow +10.3 ps) | +10.3 ps (flow +9.1 ps) | sign-off `slack` (S13) |
-| flat timing of both levels, both modes, SS, FF and TT | met | setup +10.8 ps, hold +10.3 ps | (same run) | `make flat-timing-1.3` (S13) |
-| throughput | 12 symbols a cycle | 12.000 | 12.000 | sign-off `bench` (S13) |
-| clean 16QAM through a static phase difference, every weight | no symbol error | none (runs `rotated_16qam`, `rotated_16qam_w16`) | (same runs) | sign-off `bench` (S13) |
-| register access at a `core_clk` reset | one stated outcome | 211 trials, 0 failed (run `core_reset_access`) | (same run) | sign-off `bench` (S13) |
-| partition utilization | 62%, 60.5 to 63.5% | 62.46% | | `make level-report-1.3` (S13) |
-| SLVT share of instances | at most 28% | 9.2% | 0.1% | `make level-report-1.3` (S13) |
-| outline, pins, pin order, ports | as releases 1.1 and 1.2 | kept | kept | sign-off `frozen` (S13) |
-| clock-pin slew at TT | at most 60 ps | 48.0 ps | 32.1 ps | `make level-report-1.3` (S13) |
-| port registers off the mean clock arrival | at most 30 ps | 10.7 ps | 12.9 ps | `make level-report-1.3` (S13) |
-| static IR drop, SRAMs at 3 mW | 0.8% partition, 2.2% top, 3% in all | 0.53% (3.7 mV at 62.2 mW) | 1.02% (7.1 mV at 379.7 mW); both levels 1.48% on VDD, 1.42% on VSS | sign-off `ir`, `make ir-sum-1.3` (S13) |
-| workload power at TT | reported | 62.21 mW | 379.68 mW for the block | sign-off `power` (S13) |
-| DRC, LVS, router violations | no error beyond a stock block's, 0 | pass, pass, 0 | pass, pass, 0 | sign-off `drc`, `lvs`, flow (S13) |
-| equivalence with release 1.3's RTL | proved | proved (eqcheck; sign-off `equiv`, `rtl`) | proved (eqcheck; sign-off `equiv`, `rtl`) | `make eq-1.3` (S13) |
-| scan chains, four states | shift and capture through all 16 chains | pass | pass | `make scan-sim-1.3`, `r13-xprop-sim` (S13) |
-| coverage, mutants | as release 1.1 | 99.78% lines, 96.33% branches; 29 of 30, 17 of 20 | 99.46% lines, 96.82% branches; 30 of 30, 19 of 20 | sign-off `coverage`, `mutants` (S13) |
+| setup at SS, 0.63 V, 100 C, 5% OCV, 21 ps | met at 714 ps | +11.1 ps (flow +10.8 ps) | +20.2 ps (flow +20.1 ps) | sign-off `slack` (S13, R13) |
+| hold at FF, 5% OCV, 8 ps | met | +10.4 ps (flow +10.3 ps) | +10.3 ps (flow +9.1 ps) | sign-off `slack` (S13, R13) |
+| flat timing of both levels, both modes, SS, FF and TT | met | setup +10.8 ps, hold +10.3 ps | (same run) | `make flat-timing-1.3` (S13, R13) |
+| throughput | 12 symbols a cycle | 12.000 | 12.000 | sign-off `bench` (S13, R13) |
+| clean 16QAM through a static phase difference, every weight | no symbol error | none (runs `rotated_16qam`, `rotated_16qam_w16`) | (same runs) | sign-off `bench` (S13, R13) |
+| register access at a `core_clk` reset | one stated outcome | 211 trials, 0 failed (run `core_reset_access`) | (same run) | sign-off `bench` (S13, R13) |
+| partition utilization | 62%, 60.5 to 63.5% | 62.46% | | `make level-report-1.3` (S13, R13) |
+| SLVT share of instances | at most 28% | 9.2% | 0.1% | `make level-report-1.3` (S13, R13) |
+| outline, pins, pin order, ports | as releases 1.1 and 1.2 | kept | kept | sign-off `frozen` (S13, R13) |
+| clock-pin slew at TT | at most 60 ps | 48.0 ps | 32.1 ps | `make level-report-1.3` (S13, R13) |
+| port registers off the mean clock arrival | at most 30 ps | 10.7 ps | 12.9 ps | `make level-report-1.3` (S13, R13) |
+| static IR drop, SRAMs at 3 mW | 0.8% partition, 2.2% top, 3% in all | 0.53% (3.7 mV at 62.2 mW) | 1.02% (7.1 mV at 379.7 mW); both levels 1.48% on VDD, 1.42% on VSS | sign-off `ir`, `make ir-sum-1.3` (S13, R13) |
+| workload power at TT | reported | 62.21 mW | 379.68 mW for the block | sign-off `power` (S13, R13) |
+| DRC, LVS, router violations | no error beyond a stock block's, 0 | pass, pass, 0 | pass, pass, 0 | sign-off `drc`, `lvs`, flow (S13, R13) |
+| equivalence with release 1.3's RTL | proved | proved (eqcheck; sign-off `equiv`, `rtl`) | proved (eqcheck; sign-off `equiv`, `rtl`) | `make eq-1.3` (S13, R13) |
+| scan chains, four states | shift and capture through all 16 chains | pass | pass | `make scan-sim-1.3`, `r13-xprop-sim` (S13, R13) |
+| coverage, mutants | as release 1.1 | 99.78% lines, 96.33% branches; 29 of 30, 17 of 20 | 99.46% lines, 96.82% branches; 30 of 30, 19 of 20 | sign-off `coverage`, `mutants` (S13, R13) |
 
 Runs: (S13) at commit `02a2961` in a working build: the sign-off command's
 whole runs of `pdm_partition_r13` and `pdm_top_r13` with `--record`, and the
 other parts of `make signoff-1.3` beside them
-([run record 029](runs/029-release-1.3-signoff.rst)). The faults, the
+([run record 029](runs/029-release-1.3-signoff.rst)). (R13), `make signoff
+SIGNOFF_FLAGS=--release` from a clean clone of commit `7af0984` with an empty
+build folder and HOME, built the same final DEFs and gave the same figures
+([run record 032](runs/032-release-1.3-release-run.rst)). The faults, the
 checks before and after the repairs, and the layout are in
 [run record 028](runs/028-release-1.3.rst). The flow's figures are read on
 the sign-off extraction.
@@ -106,8 +108,9 @@ Closed:
 - arbitrary polarization rotations: run `any_rotation` takes every
   partition group from reset through a random unitary rotation and checks
   every output bit for bit and free of symbol errors from block 160;
-- release 1.3 at both levels: SIGNOFF PASS (S13), with scan shift, four
-  states, flat timing, level reports, the IR sum and equivalence;
+- release 1.3 at both levels: SIGNOFF PASS with the release bars from a
+  clean clone (R13, as S13), with scan shift, four states, flat timing,
+  level reports, the IR sum and equivalence;
 - `make handoff` of release 1.3 in the same working build: GDS, LEF,
   netlists, SPEF equal to the sign-off runs' extraction, Liberty views and
   constraints of both modes at SS, TT and FF, cell reports and a manifest of
@@ -122,8 +125,6 @@ Open:
   worst paths (90.1% of nets, 95% asked), port paths in sparse areas that
   one value a layer cannot follow; it stands in `signoff/pending`, and the
   error is pessimistic for setup;
-- release 1.3 is not yet signed off from a clean clone with
-  `SIGNOFF_FLAGS=--release`;
 - release 1.2 (a new layout of release 1.1's function for power) was never
   signed off, and its power goals stand in `signoff/pending`; release 1.3
   keeps its layout method, and its partition draws 62.21 mW
