@@ -651,4 +651,5 @@ and the lane document now names the edge at which a window takes its
 settings. Run ``any_rotation`` then joined the bench: every partition group
 acquires an arbitrary rotation from reset at ``E = 3`` and must be free of
 symbol errors from block 160 (review row J6, run record 031). It passes on
-the same RTL.
+the same RTL, and the sign-off command's function group passes with it at
+both levels with the coverage and mutants of (S13).

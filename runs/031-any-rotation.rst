@@ -81,5 +81,26 @@ acquires at ``E = 4``, which would need about 450 blocks. The study rests on
 than block 127 at ``E = 3``; the generator would then refuse the seed. The
 study is not part of CI (it takes about an hour on three cores). With the
 sign of ``s3`` turned in the model, ``rotated_16qam`` stops with a message
-that blames the channel rather than the model. The sign-off runs of release
-1.3 (run record 029) were made before this run and do not include it.
+that blames the channel rather than the model.
+
+Sign-off checks
+---------------
+
+The whole sign-off runs of release 1.3 (run records 029 and 032) were made
+before this run joined the design files. Its function group (``design``,
+``bench``, ``coverage``, ``mutants`` and ``gatesim``, with ``--only``) ran
+again at both levels on the sources of commit ``7285c16`` in a working
+build, with the same layouts, and passed with the figures of the whole
+runs: 12.000 symbols a cycle, lines and branches 99.78% and 96.33% for the
+partition and 99.46% and 96.82% for the top, mutants 29 of 30 and 17 of 20,
+and 30 of 30 and 19 of 20, with the survivors that the verification
+document explains.
+
+.. code-block:: text
+
+   SIGNOFF PARTIAL pdm_partition_r13 (not signed off): 5 passed; not run: lock, size, equiv, rtl, ...
+   SIGNOFF PARTIAL pdm_top_r13 (not signed off): 5 passed; not run: lock, size, equiv, rtl, ...
+
+A run with ``--only`` is no sign-off, so the whole runs' verdicts stand for
+the layout and every other check, and the function group stands for the
+added run.

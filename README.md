@@ -107,7 +107,9 @@ Closed:
   checks in all ten) pass on release 1.3's RTL (review rows J4 and J5);
 - arbitrary polarization rotations: run `any_rotation` takes every
   partition group from reset through a random unitary rotation and checks
-  every output bit for bit and free of symbol errors from block 160;
+  every output bit for bit and free of symbol errors from block 160; the
+  sign-off command's function group passes with it at both levels, with
+  the same coverage and mutants ([run record 031](runs/031-any-rotation.rst));
 - release 1.3 at both levels: SIGNOFF PASS with the release bars from a
   clean clone (R13, as S13), with scan shift, four states, flat timing,
   level reports, the IR sum and equivalence;
