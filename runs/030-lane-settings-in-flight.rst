@@ -1,5 +1,5 @@
 030: lane settings changed while windows are in flight
-=====================================================
+======================================================
 
 Review row J4 listed that no model or test changed ``N`` or ``W`` while
 windows were in flight. The reference model now takes both for every input
