@@ -468,6 +468,7 @@ contents. Not checked by the review: the full testbenches, area and timing.
      - moderate
      - Run ``any_rotation`` (arbitrary rotations at ``E = 3``, judged from
        block 160). The acquisition time at ``E = 4`` is stated in the
-       tracker document, "Acquisition from reset". The design is unchanged,
-       and no run covers a rotation at right angles to the reset normal.
+       tracker document, "Acquisition from reset". Partition 5 of the run
+       takes a normal 89 degrees from the reset normal. The design is
+       unchanged, and no run acquires at ``E = 4``.
      - run ``any_rotation``, ``model/study_rotations.py``

@@ -444,9 +444,11 @@ coupling at ``W = 8`` or 16 removes them. ``E = 0`` and 1 never settle.
 With noise, ``W = 0`` gives occasional symbol errors at every step size,
 and ``W = 16`` gives none from ``E = 2`` on.
 
-Acquisition at ``E = 3`` followed by tracking at ``E = 4`` would therefore
-bound the time from reset by about 130 blocks on these channels. That
-sequence has not been run.
+In run ``any_rotation`` of the testbench, a normal 89 degrees from the
+reset normal was free of errors from block 142 at ``E = 3``, later than any
+channel of the study. Acquisition at ``E = 3`` followed by tracking at
+``E = 4`` would therefore take about 150 blocks from reset for any
+rotation. That sequence has not been run.
 
 Verification
 ~~~~~~~~~~~~

@@ -325,8 +325,9 @@ Runs
      - Clean 16QAM for 192 blocks with ``chn_valid`` high. Every partition
        group gets a random unitary Jones matrix, drawn uniformly over the
        Poincare sphere with random phases (37 to 73 degrees from the reset
-       normal in this run), and every subcarrier an offset of 0.0003 to
-       0.0018 turn a symbol. Every tracker starts from its reset normal at
+       normal in this run), but partition 5, whose normal lies 89 degrees
+       from the reset normal, the slowest case of the rotation study. Every
+       subcarrier gets an offset of 0.0003 to 0.0018 turn a symbol. Every tracker starts from its reset normal at
        ``E`` = 3. Lane 0 keeps ``W`` = 8 and lane 1 gets ``W`` = 16. The
        generator decides every output of the model from block 160 on, at
        ``W`` = 0 and at the run's weights, takes the better order of the
@@ -378,8 +379,8 @@ Results
      - pass, every output bit-exact, and no symbol error in the model
    * - ``any_rotation``
      - pass, every output bit-exact, and no symbol error in the model from
-       block 160 on (every output free of errors from block 65 on at
-       ``W`` = 0)
+       block 160 on (partitions 0 to 4 free of errors from block 47 on,
+       partition 5 from block 142)
    * - ``regs``, ``swap``, ``core_reset``, ``reg_reset``, ``test_mode``,
        ``core_reset_access``
      - pass, 211 of 211 trials in ``core_reset_access``
@@ -587,10 +588,10 @@ Known gaps
   performed after the reset are held to the watchdog alone.
 * The random rotations of ``rotated_16qam`` and ``rotated_16qam_w16`` stay
   near the identity or a swap. Run ``any_rotation`` covers arbitrary
-  rotations at ``E`` = 3, but not one at right angles to the reset normal,
-  the slowest case. At the reset value ``E`` = 4 the tracker needs up to
-  about 400 blocks from reset (tracker document, "Acquisition from reset"),
-  longer than a run of this testbench.
+  rotations at ``E`` = 3, one of them 89 degrees from the reset normal. At
+  the reset value ``E`` = 4 the tracker needs up to about 400 blocks from
+  reset (tracker document, "Acquisition from reset"), longer than a run of
+  this testbench, so acquisition at ``E`` = 4 is not run.
 * Scan shift (R2) is checked by the scan shift simulation, not by this
   testbench. Run ``test_mode`` checks capture with the resets through their
   bypass, but not the offset of block 0 in test mode, which the interface

@@ -35,8 +35,9 @@ Run any_rotation
 ----------------
 
 Clean 16QAM for 192 blocks, every partition group through its own random
-unitary rotation (37 to 73 degrees from the reset normal, seed 1330), ``E =
-3`` in every partition, ``W = 8`` on lane 0 and 16 on lane 1. The generator
+unitary rotation (37 to 73 degrees from the reset normal, seed 1330) but
+partition 5, whose normal lies 89 degrees from it, as the study's slowest
+channels do. ``E = 3`` in every partition, ``W = 8`` on lane 0 and 16 on lane 1. The generator
 refuses the case if the model gives a symbol error from block 160 on, at
 ``W = 0`` or at the run's weights, or if a partition gives none from the
 start. The testbench compares every output with the model bit for bit.
@@ -45,15 +46,24 @@ twelve runs, and the vector memories grow to 16,384 cycles.
 
 .. code-block:: text
 
-   any_rotation, W = 0: output 8 (partition 4, W = 0, 73 degrees from the reset normal, offset -0.00128 turn a symbol), error free from block 54, 2048 symbols from block 160, errors X 0 Y 0
-   any_rotation    pass    1608 ms  FIGURE cycles 14004
-   converge+any_rotation pass    1988 ms  FIGURE cycles 19004
+   any_rotation, W = 0: output 8 (partition 4, W = 0, 73 degrees from the reset normal, offset -0.00128 turn a symbol), error free from block 37, 2048 symbols from block 160, errors X 0 Y 0
+   any_rotation, W = 0: output 11 (partition 5, W = 0, 89 degrees from the reset normal, offset -0.00147 turn a symbol), error free from block 140, 2048 symbols from block 160, errors X 0 Y 0, polarizations swapped
+   any_rotation, run's W: output 11 (partition 5, W = 16, 89 degrees from the reset normal, offset -0.00147 turn a symbol), error free from block 142, 2048 symbols from block 160, errors X 0 Y 0, polarizations swapped
+   any_rotation    pass    1833 ms  FIGURE cycles 14004
+   converge+any_rotation pass    2321 ms  FIGURE cycles 19004
    22 passed, 0 failed
+
+Partition 5 is free of errors from block 142 at the latest, 18 blocks
+before the judged block and later than any channel of the study at ``E =
+3`` (127). The first version of the run, with a random rotation in
+partition 5 as well, was free of errors from block 65 at the latest.
 
 Every older case's vectors are unchanged byte for byte.
 
 Bad inputs
 ----------
+
+They were made on the first version of the run.
 
 .. list-table::
    :header-rows: 1
@@ -75,11 +85,10 @@ Bad inputs
 Not checked
 -----------
 
-No run holds a rotation at right angles to the reset normal, and no run
-acquires at ``E = 4``, which would need about 450 blocks. The study rests on
-60 channels, so a normal still closer to right angles could acquire later
-than block 127 at ``E = 3``; the generator would then refuse the seed. The
-study is not part of CI (it takes about an hour on three cores). With the
+No run acquires at ``E = 4``, which would need about 450 blocks.
+Partition 5's normal lies 89 degrees from the reset normal, not exactly at
+right angles, where the update has no mean turn at all. The study is not
+part of CI (it took 30 minutes on three cores). With the
 sign of ``s3`` turned in the model, ``rotated_16qam`` stops with a message
 that blames the channel rather than the model.
 

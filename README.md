@@ -135,8 +135,8 @@ Open:
   from reset to acquire a rotation at right angles to its reset normal
   (study in the [Tracker](doc/tracker.rst) document, "Acquisition from
   reset"); run `any_rotation` demultiplexes arbitrary rotations at `E` = 3,
-  and no run covers one at right angles or acquisition at `E` = 4
-  (review row J6);
+  one of them 89 degrees from the reset normal, and no run covers
+  acquisition at `E` = 4 (review row J6);
 - the top is laid out and signed off with the partition's `func` views
   alone; flat timing in `shift` covers `core_rst_n` and `scan_en` (review
   row H9);
