@@ -8,8 +8,8 @@ study from reset came first (tracker document, "Acquisition from reset"),
 then run ``any_rotation`` (verification, "Runs"). The RTL is release 1.3's,
 unchanged. The study's figures are from ``python3 model/study_rotations.py
 --jobs 3`` in release 1.3's sources with the patches of commit ``7285c16``;
-the bench figures from ``make r13-bench`` at the same commit, in a working
-build.
+the bench figures from ``make r13-bench`` with those of commit ``d2ea523``,
+which gave partition 5 its 89-degree normal, in a working build.
 
 Study
 -----
@@ -98,9 +98,9 @@ Sign-off checks
 The whole sign-off runs of release 1.3 (run records 029 and 032) were made
 before this run joined the design files. Its function group (``design``,
 ``bench``, ``coverage``, ``mutants`` and ``gatesim``, with ``--only``) ran
-again at both levels on the sources of commit ``7285c16`` in a working
-build, with the same layouts, and passed with the figures of the whole
-runs: 12.000 symbols a cycle, lines and branches 99.78% and 96.33% for the
+again at both levels in a working build with the same layouts, on the
+sources of commit ``7285c16`` and again on those of ``d2ea523``, and passed
+both times with the figures of the whole runs: 12.000 symbols a cycle, lines and branches 99.78% and 96.33% for the
 partition and 99.46% and 96.82% for the top, mutants 29 of 30 and 17 of 20,
 and 30 of 30 and 19 of 20, with the survivors that the verification
 document explains.
