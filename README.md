@@ -118,8 +118,9 @@ Closed:
   constraints of both modes at SS, TT and FF, cell reports and a manifest of
   41 files, every check passing (run record 029);
 - CI builds release 1.3 through routing at both levels with its early
-  checks and equivalence; it passed in 19 minutes on a clean clone of
-  `4fa0564`.
+  checks and equivalence, and the sign-off function group with run
+  `any_rotation`; it passed in 19 minutes on a clean clone of `0aa571e`,
+  with an empty HOME, and built the signed-off final DEFs byte for byte.
 
 Open:
 
@@ -137,6 +138,9 @@ Open:
   reset"); run `any_rotation` demultiplexes arbitrary rotations at `E` = 3,
   one of them 89 degrees from the reset normal, and no run covers
   acquisition at `E` = 4 (review row J6);
+- no top-level run writes `CPE_LANEn` or `TRK_STEP` in traffic, so the
+  cycle at which such a write reaches the lanes or the tracker is not
+  checked ([Verification](doc/verification.rst), "Known gaps");
 - the top is laid out and signed off with the partition's `func` views
   alone; flat timing in `shift` covers `core_rst_n` and `scan_en` (review
   row H9);
@@ -153,7 +157,7 @@ The project needs the machine's sign-off command `signoff`, and the
 synthesis, layout, simulation and equivalence tools named in
 [Tools](tools/README.rst), which also says which tool runs each step.
 Verilator, OpenROAD (pictures and the sign-off extraction in the flow),
-KLayout (the GDS merge and the floorplan pictures), Python 3 with NumPy, and
+KLayout (the GDS merge and the layout pictures), Python 3 with NumPy, and
 the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME` are used as
 installed.
 
