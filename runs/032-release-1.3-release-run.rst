@@ -67,7 +67,7 @@ with setup +10.8 ps and hold +10.3 ps over both modes at SS, FF and TT; scan
 shift, load, capture, unload and reload through 16 chains of at most 6,279
 flops; no unknown value in the four-state runs; the level reports
 (utilization 62.46%, SLVT 9.2% and 0.1%); the IR sum of both levels (1.484%
-on VDD, 1.419% on VSS, at most 3%); and eqcheck's proofs of both final
+on VDD, 1.419% on VSS, at most 3%); and the equivalence checker's proofs of both final
 netlists against release 1.3's RTL. The top's net-by-net estimate agreement
 missed again (90.1% of the sampled nets, 95% asked) and passed only through
 its row in ``signoff/pending``, as in (S13).

@@ -72,7 +72,7 @@ timing and power model and are estimates.
 | static IR drop, SRAMs at 3 mW | 0.8% partition, 2.2% top, 3% in all | 0.53% (3.7 mV at 62.2 mW) | 1.02% (7.1 mV at 379.7 mW); both levels 1.48% on VDD, 1.42% on VSS | sign-off `ir`, `make ir-sum-1.3` (S13, R13) |
 | workload power at TT | reported | 62.21 mW | 379.68 mW for the block | sign-off `power` (S13, R13) |
 | DRC, LVS, router violations | no error beyond a stock block's, 0 | pass, pass, 0 | pass, pass, 0 | sign-off `drc`, `lvs`, flow (S13, R13) |
-| equivalence with release 1.3's RTL | proved | proved (eqcheck; sign-off `equiv`, `rtl`) | proved (eqcheck; sign-off `equiv`, `rtl`) | `make eq-1.3` (S13, R13) |
+| equivalence with release 1.3's RTL | proved | proved (equivalence checker; sign-off `equiv`, `rtl`) | proved (equivalence checker; sign-off `equiv`, `rtl`) | `make eq-1.3` (S13, R13) |
 | scan chains, four states | shift and capture through all 16 chains | pass | pass | `make scan-sim-1.3`, `r13-xprop-sim` (S13, R13) |
 | coverage, mutants | as release 1.1 | 99.78% lines, 96.33% branches; 29 of 30, 17 of 20 | 99.46% lines, 96.82% branches; 30 of 30, 19 of 20 | sign-off `coverage`, `mutants` (S13, R13) |
 
